@@ -13,6 +13,8 @@ PEAK_FACTOR = 1.25       # peak-workload power over the workload's
 SHARE = 0.70             # of the technology LEF's DC limit
 TOLERANCE = 0.002        # um, node positions against shape edges
 BUCKET = 20.0            # um, side of the squares that index shapes
+SNAP = 4.0               # um, farthest that the solver puts a via's node outside the via: half the
+                         # 7.56 um pitch of the stacked vias below, whose grid the node takes
 WORST = 10
 
 
@@ -29,6 +31,10 @@ def index_box(table, key, box, item):
 
 def inside(point, box):
     return box[0] - TOLERANCE <= point[0] <= box[2] + TOLERANCE and box[1] - TOLERANCE <= point[1] <= box[3] + TOLERANCE
+
+
+def near(point, box, distance):
+    return box[0] - distance <= point[0] <= box[2] + distance and box[1] - distance <= point[1] <= box[3] + distance
 
 
 class Technology:
@@ -224,7 +230,7 @@ class Layout:
                   if inside(start, box) and inside(end, box)]
         return min(widths) if widths else None
 
-    def via(self, net, pair, first, second):
+    def via(self, net, pair, first, second, layers):
         """The via that holds both nodes, else one of them; the solver may snap a node to its layer's grid."""
         either = None
         for point in (first, second):
@@ -233,7 +239,34 @@ class Layout:
                     return item
                 if either is None and inside(point, item[1]):
                     either = item
-        return either
+        return either or self.snapped_via(net, pair, first, second, layers)
+
+    def snapped_via(self, net, pair, first, second, layers):
+        """A via that neither node lies in: each node sits on a wire of its own layer within SNAP of the via,
+        and both wires cover the via. The solver puts a stacked via's node on the lower stack's grid."""
+        candidates = {}
+        for point in (first, second):
+            column, row = self.bucket(point)
+            for key in [(net, pair, column + dx, row + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]:
+                for item in self.vias.get(key, []):
+                    candidates[item[0]] = item
+        middle = ((first[0] + second[0]) / 2, (first[1] + second[1]) / 2)
+        best = None
+        for item in candidates.values():
+            box = item[1]
+            if not all(near(point, box, SNAP) and self.wire_over(net, layer, point, box)
+                       for point, layer in zip((first, second), layers)):
+                continue
+            distance = math.dist(middle, item[3])
+            if best is None or distance < best[0]:
+                best = (distance, item)
+        return best[1] if best else None
+
+    def wire_over(self, net, layer, point, box):
+        """A wire of the layer that holds the point and covers the via's box."""
+        return any(inside(point, wire) and wire[0] <= box[0] + TOLERANCE and box[2] - TOLERANCE <= wire[2]
+                   and wire[1] <= box[1] + TOLERANCE and box[3] - TOLERANCE <= wire[3]
+                   for wire in self.shapes.get((net, layer, *self.bucket(point)), []))
 
     def landing(self, net, layer, start, end):
         """Width of a via's metal that holds both ends: a stacked via's middle layers are wires of its size."""
@@ -306,7 +339,7 @@ def judge(net, path, layout, technology, factor):
                 cut = technology.cut_between(pair)
                 if cut not in technology.limit:
                     raise CheckError(f"{path} line {number}: no current limit for layer {cut}")
-                via = layout.via(net, pair, first, second)
+                via = layout.via(net, pair, first, second, layers)
                 if via is None:
                     if layout.touches_instance(first, second):
                         internal += 1

@@ -64,3 +64,17 @@ def test_missing_file_fails(work):
     status, output = density(work / "none.csv")
     assert status == 1
     assert verdict(output) == "current_density FAIL"
+
+
+def test_via_nodes_snapped_beside_the_via_are_matched(work):
+    # The solver may place both nodes of a via just outside its cuts, each on its own layer's wire.
+    status, output = density(changed(work, "Metal4,50,50,Metal5,50,50", "Metal4,50,48.5,Metal5,48.6,50"))
+    assert status == 0
+    assert "58.6%" in output
+    assert verdict(output).startswith("current_density PASS")
+
+
+def test_via_nodes_far_from_the_via_fail(work):
+    status, output = density(changed(work, "Metal4,50,50,Metal5,50,50", "Metal4,50,20,Metal5,20,50"))
+    assert status == 1
+    assert "Via4 match no wire or via" in output
