@@ -14,8 +14,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w*")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTER = re.compile(r"sg13g2_inv\w*")
 SCAN_OUT_GATE = re.compile(r"u_scan_out_gate_\d+")
-SCAN_OUT_NET = re.compile(r"scan_out_gated_\d+")
-GATE_CELL = re.compile(r"sg13g2_n?and2_\d+")
+CONE_DEPTH = 2           # logic gates of the scan-output AND, as repair may rebuild it
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp\w*")
 PAD_IN = re.compile(r"sg13g2_IOPadIn\b")
 PAD_OUT = re.compile(r"sg13g2_IOPadOut\w*")
@@ -264,6 +263,7 @@ class Graph:
         self.netlist = netlist
         self.drivers = defaultdict(list)
         self.loads = defaultdict(list)
+        self.inputs = defaultdict(list)
         unknown = sorted({cell for cell, _ in netlist.instances.values() if cell not in directions})
         if unknown:
             raise CheckError(f"no model for cells {', '.join(unknown[:5])}")
@@ -281,6 +281,7 @@ class Graph:
                         self.drivers[net].append((name, label))
                     elif kind == "input":
                         self.loads[net].append((name, label))
+                        self.inputs[name].append(net)
         for port, kind in netlist.ports.items():
             for bit in netlist.bits(port):
                 net = netlist.find(bit)
@@ -288,6 +289,38 @@ class Graph:
                     self.drivers[net].append(("port", bit))
                 else:
                     self.loads[net].append(("port", bit))
+
+        self.scan_out_cone = {}
+
+    def scan_out_cones(self, scan_out):
+        """Nets ahead of each scan output pad within CONE_DEPTH logic gates (buffers and inverters free),
+        mapped to the pad's core-side net. Scan flops, pads and clock gates end the cone."""
+        cones = {}
+        for name, (cell, _) in self.netlist.instances.items():
+            if not PAD_OUT.fullmatch(cell):
+                continue
+            pad_net = self.pin_net(name, "pad")
+            if not any(sink == "port" and pin.startswith(f"{scan_out}[") for sink, pin in self.loads.get(pad_net, [])):
+                continue
+            gated = self.pin_net(name, "c2p")
+            pending = [(gated, 0)]
+            best = {gated: 0}
+            while pending:
+                current, level = pending.pop()
+                for source, _ in self.drivers.get(current, []):
+                    cell = "" if source == "port" else self.cell(source)
+                    if source == "port" or SCAN_FLOP.fullmatch(cell) or PAD_IN.fullmatch(cell) \
+                            or PAD_OUT.fullmatch(cell) or CLOCK_GATE.fullmatch(cell):
+                        continue
+                    next_level = level if BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell) else level + 1
+                    if next_level > CONE_DEPTH:
+                        continue
+                    for net in self.inputs[source]:
+                        cones.setdefault(net, gated)
+                        if best.get(net, CONE_DEPTH + 1) > next_level:
+                            best[net] = next_level
+                            pending.append((net, next_level))
+        return cones
 
     def pin_net(self, instance, pin):
         bits = self.netlist.instances[instance][1].get(pin)
@@ -365,17 +398,14 @@ def scan_successors(graph, net):
             elif SCAN_OUT_GATE.fullmatch(sink) and pin == "A":
                 # the AND with scan_en that holds the scan output low in functional mode
                 pending.append(graph.pin_net(sink, "X"))
-            elif GATE_CELL.fullmatch(cell) and pin in ("A", "B"):
-                # repair may rebuild that AND as a NAND and an inverter under names of its own
-                out = graph.pin_net(sink, "Y" if cell.startswith("sg13g2_nand") else "X")
-                if out and (SCAN_OUT_NET.fullmatch(out) or any(
-                        INVERTER.fullmatch(graph.cell(load)) and SCAN_OUT_NET.fullmatch(graph.pin_net(load, "Y") or "")
-                        for load, load_pin in graph.loads.get(out, []) if load != "port")):
-                    pending.append(out)
+        if current in graph.scan_out_cone:
+            # repair may rebuild that AND in other gates under names of its own; the shift run proves the function
+            pending.append(graph.scan_out_cone[current])
     return found
 
 
 def trace_chains(graph, chains, scan_in, scan_out):
+    graph.scan_out_cone = graph.scan_out_cones(scan_out)
     members = {}
     for chain in range(chains):
         start = graph.netlist.find(f"{scan_in}[{chain}]")

@@ -67,3 +67,41 @@ def test_missing_netlist_fails(work):
     status, output = scan_shift(work, work / "none.v")
     assert status == 1
     assert verdict(output) == "scan_shift FAIL"
+
+
+def rebuilt_output_gate(work, gate):
+    # chain 3 ends in a scan-output gate that repair rebuilt from the AND with scan_en
+    text = CHAINS.read_text()
+    for old, new in (("wire [22:0] qn;", "wire [22:0] qn;\n  wire se_n, scan_out_gated_3, nand_3, net7;"),
+                     (".SCD(c3_0), .SCE(se_buf), .Q(so[3]));",
+                      ".SCD(c3_0), .SCE(se_buf), .Q(c3_1));\n  sg13g2_inv_1 remap0 (.A(se_buf), .Y(se_n));\n  " + gate),
+                     (".pad(scan_out[3]), .c2p(so[3])", ".pad(scan_out[3]), .c2p(scan_out_gated_3)")):
+        assert old in text
+        text = text.replace(old, new)
+    path = work / "netlist.v"
+    path.write_text(text)
+    return path
+
+
+def test_rebuilt_output_gate_passes(work):
+    netlist = rebuilt_output_gate(work, "sg13g2_nand2_1 remap1 (.A(se_buf), .B(c3_1), .Y(nand_3));\n  "
+                                  "sg13g2_inv_1 rebuffer1 (.A(nand_3), .Y(scan_out_gated_3));")
+    status, output = scan_shift(work, netlist)
+    assert status == 0
+    assert verdict(output).startswith("scan_shift PASS")
+
+
+def test_rebuilt_output_gate_passes_under_another_name(work):
+    netlist = rebuilt_output_gate(work, "sg13g2_nor2b_1 remap1 (.A(se_n), .B_N(c3_1), .Y(net7));\n  "
+                                  "sg13g2_buf_1 rebuffer1 (.A(net7), .X(scan_out_gated_3));")
+    status, output = scan_shift(work, netlist)
+    assert status == 0
+    assert verdict(output).startswith("scan_shift PASS")
+
+
+def test_rebuilt_output_gate_that_inverts_fails(work):
+    netlist = rebuilt_output_gate(work, "sg13g2_nor2_1 remap1 (.A(se_n), .B(c3_1), .Y(scan_out_gated_3));")
+    status, output = scan_shift(work, netlist)
+    assert status == 1
+    assert "chain 3" in output
+    assert verdict(output) == "scan_shift FAIL"
