@@ -21,7 +21,7 @@ cases:
 	$(PYTHON) tests/cases/make_cases.py
 
 sim:
-	bash tests/run_bench.sh
+	env SIMULATE="$(SIMULATE)" bash tests/run_bench.sh
 
 # PROTOCOL MODEL
 # The link's ordering model must pass as written and fail with each of its deliberate faults switched on.
@@ -61,7 +61,7 @@ early: ci-place
 
 # CI
 # Each step runs even when an earlier one failed as a listed miss; the last line counts the steps.
-CI_STEPS = test-model ci-signoff ci-place equiv early
+CI_STEPS = test-model sim ci-signoff ci-place equiv early
 # The RTL-to-netlist proof has not finished within 50 minutes, so CI gives it 15.
 CI_EQUIV_BUDGET = 900
 

@@ -74,7 +74,7 @@ current-density:
 # CLOCK_SPEF empty, wires are estimated from the placement.
 CLOCK_DEF   ?= $(CHECKS_RESULTS)/6_final.def
 CLOCK_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-START_DEF   ?= $(CHECKS_RESULTS)/2_floorplan.def
+START_DEF   ?= build/flow/layout/results/ihp-sg13g2/alfonsino/base/2_floorplan.def
 clock-report:
 	mkdir -p $(CHECKS_DIR)/clock_report
 	status=0; \
@@ -90,9 +90,10 @@ clock-report:
 	exit $$status
 
 # THROUGHPUT
-# The testbench's workload and burst runs print the figure.
+# The testbench's workload and burst runs print the figure; the bench runs first, so that the figure
+# comes from the RTL as it stands.
 BENCH_LOGS ?= build/bench/workload.log build/bench/burst.log
-throughput:
+throughput: sim
 	$(PYTHON) signoff/throughput.py --limit 760 $(BENCH_LOGS)
 
 # TESTS OF THE SCRIPTS

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Builds the top-level testbench in Verilator and runs every run of it, four at a time.
+# Runs every run of the top-level testbench in the team's simulator (SIMULATE, from tools/), and in
+# Verilator, as sign-off compiles and times the bench; four at a time. A run passes only in both.
 #   tests/run_bench.sh [RUN ...]
 set -u
 cd "$(dirname "$0")/.."
@@ -76,9 +77,39 @@ run_one() {
   fi
 }
 
+# The same run in the team's simulator, from its own wrapper, in four states with the kit cells' own
+# delays. At zero cell delay the resets, held from time zero, pass the kit's bypass mux before the
+# registers wait for their edge, so the TAP's and the mergers' registers stay unknown until a clock.
+run_simulator() {
+  local name=$1
+  local log=$OUT/$name.sim.log
+  if [ -z "${SIMULATE:-}" ]; then
+    echo "FAIL $name: no simulator given (SIMULATE)" > "$OUT/$name.sim.result"
+    return
+  fi
+  $SIMULATE --timed "$log" alfonsino_tb -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $RTL $BENCH \
+    +test=$name +period_ns=11.764 > /dev/null 2>&1
+  local code=$?
+  local last=$(grep -v '^- \|^FIGURE ' "$log" 2>/dev/null | grep -v '^[[:space:]]*$' | tail -1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    printf 'PASS %-12s in the simulator  %s\n' "$name" "$(grep '^FIGURE ' "$log" | cut -d' ' -f2- | tr '\n' ' ')" \
+      > "$OUT/$name.sim.result"
+  else
+    printf 'FAIL %-12s in the simulator  %s\n' "$name" "$(grep -m 1 'ERROR\|BENCH FAIL' "$log" || echo "exit $code")" \
+      > "$OUT/$name.sim.result"
+  fi
+}
+
 for name in $RUNS; do
-  rm -f "$OUT/$name.result"
+  rm -f "$OUT/$name.result" "$OUT/$name.sim.result"
   run_one "$name" &
+  while [ "$(jobs -r | wc -l)" -ge 4 ]; do
+    wait -n
+  done
+done
+wait
+for name in $RUNS; do
+  run_simulator "$name" &
   while [ "$(jobs -r | wc -l)" -ge 4 ]; do
     wait -n
   done
@@ -89,13 +120,15 @@ passed=0
 failed=0
 total=0
 for name in $RUNS; do
-  if [ -f "$OUT/$name.result" ]; then
-    cat "$OUT/$name.result"
-    grep -q '^PASS' "$OUT/$name.result" && passed=$((passed + 1)) || failed=$((failed + 1))
-  else
-    echo "FAIL $name: no result"
-    failed=$((failed + 1))
-  fi
+  for result in "$OUT/$name.result" "$OUT/$name.sim.result"; do
+    if [ -f "$result" ]; then
+      cat "$result"
+      grep -q '^PASS' "$result" && passed=$((passed + 1)) || failed=$((failed + 1))
+    else
+      echo "FAIL $name: no result in $result"
+      failed=$((failed + 1))
+    fi
+  done
 done
 total=$(for name in $RUNS; do cat "$OUT/$name.result" 2>/dev/null; done | grep -o 'cpu *[0-9.]*' |
   awk '{s += $2} END {printf "%.1f", s}')
