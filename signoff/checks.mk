@@ -32,9 +32,9 @@ CHECKS_SLOW_LIBS = $(PLATFORM_DIR_CHECKS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: checks scan-shift mbist-netlist xprop current-density clock-report throughput test-checks
+.PHONY: checks scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput test-checks
 
-checks: scan-shift mbist-netlist xprop current-density clock-report throughput
+checks: scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput
 
 # NETLIST
 $(CHECKS_NETLIST): $(CHECKS_DB)
@@ -69,16 +69,24 @@ current-density:
 	$(PYTHON) signoff/current_density.py --lef $(CHECKS_TECH_LEF) --cell-lef $(CHECKS_LEFS) --def $(CURRENT_DEF) \
 		--ratio $(CURRENT_RATIO) --net VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv --net VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv
 
-# CLOCKS AND UTILIZATION
-# The starting utilization comes from the floorplan, the clocks from a layout with its tree. With
-# CLOCK_SPEF empty, wires are estimated from the placement.
+# STARTING UTILIZATION
+# As the outline's derivation defines it: the frozen synthesized netlist with its flops as scan twins,
+# and the macros, over the floorplan's core.
+START_NETLIST ?= build/flow/synth/alfonsino.v
+START_DEF     ?= build/flow/layout/results/ihp-sg13g2/alfonsino/base/2_floorplan.def
+start-utilization:
+	$(PYTHON) signoff/start_utilization.py --netlist $(START_NETLIST) --def $(START_DEF) --lef $(CHECKS_LEFS) --target 53
+
+# CLOCKS
+# Insertion and skew per clock on a layout with its tree; with CLOCK_SPEF empty, wires are estimated
+# from the placement. The floorplan's own utilization is printed too, with the tie cells that the flow
+# adds and without the buffers that it removes, for comparison; no limit is set on it.
 CLOCK_DEF   ?= $(CHECKS_RESULTS)/6_final.def
 CLOCK_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-START_DEF   ?= build/flow/layout/results/ihp-sg13g2/alfonsino/base/2_floorplan.def
 clock-report:
 	mkdir -p $(CHECKS_DIR)/clock_report
 	status=0; \
-	env CHECK_LEFS="$(CHECKS_LEFS)" CHECK_DEF=$(START_DEF) CHECK_MAX_UTILIZATION=53.0 \
+	env CHECK_LEFS="$(CHECKS_LEFS)" CHECK_DEF=$(START_DEF) \
 		$(OPENROAD) -no_init -threads 2 -exit signoff/clock_report.tcl \
 		> $(CHECKS_DIR)/clock_report/start.log 2>&1 || status=1; \
 	grep '^utilization\|^clock\|^error' $(CHECKS_DIR)/clock_report/start.log; \
