@@ -31,7 +31,14 @@ $(BACKEND_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb
 	mkdir -p $(BACKEND_RESULTS)
 	cp -p $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb flow/cts_repair.tcl
+# Each stage takes its own scripts through a content stamp (flow.mk), never by their dates.
+STAMP_INPUTS_cts   = flow/cts_repair.tcl flow/backend_config.mk
+STAMP_INPUTS_grt   = flow/route_prepare.tcl flow/fastroute.tcl
+STAMP_INPUTS_route = tools/route_finish.tcl
+STAMP_INPUTS_eco   = flow/eco.tcl
+STAMP_INPUTS_fill  = flow/fill.drc flow/fill_merge.py
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(BACKEND_ORFS_CMD) do-cts
 	$(call WRITE_DEF,$@,$(BACKEND_RESULTS)/4_cts.def)
 
@@ -39,7 +46,7 @@ cts: $(BACKEND_RESULTS)/4_cts.odb
 	$(call STAGE_TIMING,4_cts,$<,placement)
 
 # GLOBAL ROUTE
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/route_prepare.tcl flow/fastroute.tcl
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(STAMP_DIR)/grt.sha
 	$(BACKEND_ORFS_CMD) do-5_1_grt
 	$(call WRITE_DEF,$@,$(BACKEND_RESULTS)/5_1_grt.def)
 
@@ -48,7 +55,7 @@ grt: $(BACKEND_RESULTS)/5_1_grt.odb
 	$(call STAGE_TIMING,5_1_grt,$<,placement)
 
 # DETAILED ROUTE
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route.sha
 	$(BACKEND_ORFS_CMD) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call WRITE_DEF,$@,$(BACKEND_RESULTS)/5_route.def)
 
@@ -61,7 +68,7 @@ route: $(BACKEND_RESULTS)/5_route.odb
 # are routed again, and with nothing to repair the design passes through unchanged.
 ECO_RESULTS = $(BACKEND_LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
 
-$(ECO_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_route.odb flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_route.odb $(STAMP_DIR)/eco.sha
 	$(BACKEND_ORFS_CMD) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_RESULTS=$(abspath $(ECO_RESULTS))
 
@@ -93,7 +100,7 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_DEF) $(SEAL_RING)
 FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_DIR    = $(BACKEND_DIR)/fill
 
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/fill.drc flow/fill_merge.py
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/fill.sha
 	mkdir -p $(FILL_DIR)
 	for layer in $(FILL_LAYERS); do \
 		$(GDS_CMD) -r flow/fill.drc -rd layer=$$layer -rd top=$(DESIGN_NAME) -rd fill=$(abspath $(FILL_DIR))/$$layer.gds \
