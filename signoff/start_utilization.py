@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Starting utilization as the outline's derivation defines it: the cells of the frozen synthesized
-netlist, each flop counted as its scan twin, and the macros, over the core of the floorplan. Pads,
-corners, fillers and bond pads lie outside the core and are left out."""
 import argparse
 import re
 import sys
@@ -32,7 +29,7 @@ def read_macros(paths):
 
 
 def core_area(path):
-    """The core is the box around the floorplan's rows."""
+    """Rows of the floorplan, whose bounding box is the core."""
     text = Path(path).read_text(errors="replace")
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     if not units:
@@ -46,7 +43,7 @@ def core_area(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="starting utilization: synthesized cells with scan flops and macros over the core")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--def", dest="floorplan", required=True, help="the floorplan, for its core")
     parser.add_argument("--lef", nargs="+", required=True, help="cell, pad and macro LEF files")
@@ -90,6 +87,7 @@ def main():
                     raise CheckError(f"no scan twin for {master}")
                 master = twin
                 twins += 1
+            # pads, corners and bond pads lie outside the core
             area, kind = macros[master]
             if kind == "BLOCK":
                 macro_area += area
