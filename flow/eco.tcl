@@ -42,6 +42,62 @@ foreach inst [$block getInsts] {
 }
 insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins u_pad_te/c2p] -buffer_name te_drive -net_name te_drive
 
+# The byte pad passes a falling edge about 0.7 ns later than a rising one (its Liberty, slow corner),
+# so the registers that capture the byte bus on byte_clk's falling edge sat 1.0 ns after the clock's
+# mean arrival, where a port register may stray by 0.6 ns. The leaf buffers that feed their inverters
+# move up the tree to its first net of the pad's polarity, five levels nearer the pad.
+proc tree_net_of_pad_polarity {block pad} {
+    set net [[[$block findInst $pad] findITerm p2c] getNet]
+    set inversions 0
+    for {set level 0} {$level < 4} {incr level} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "eco: byte_clk tree net [$net getName] has [llength $loads] loads before its first branch"
+        }
+        set inst [[lindex $loads 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            incr inversions
+            set net [[$inst findITerm Y] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm X] getNet]
+        } else {
+            error "eco: byte_clk tree reaches $master [$inst getName]"
+        }
+        if {$inversions % 2 == 0} {
+            return $net
+        }
+    }
+    error "eco: no net of the pad's polarity near the byte_clk pad"
+}
+set fall_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match {u_core.u_link.fall_*} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set inverter [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    set leaf [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]
+        || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        error "eco: [$inst getName] is clocked through [$inverter getName] and [$leaf getName], not an inverter on a leaf buffer"
+    }
+    dict set fall_leaves [$leaf getName] 1
+}
+set byte_root [tree_net_of_pad_polarity $block u_pad_byte_clk]
+set moved_nets [list [$byte_root getName]]
+foreach name [dict keys $fall_leaves] {
+    set input [[$block findInst $name] findITerm A]
+    lappend moved_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $byte_root
+}
+puts "eco: [dict size $fall_leaves] leaf buffers of the falling-edge byte registers now on [$byte_root getName]"
+
 # The scan outputs' 5.9 ns on core_clk counts from the ideal edge, behind a tree of about 3 ns, so no
 # repair can meet it. They leave this session's repair, and the constraints written out stay as they were.
 set_false_path -to [get_ports {scan_out[*]}]
@@ -68,6 +124,9 @@ foreach name [dict keys $before] {
             dict set touched $net 1
         }
     }
+}
+foreach name $moved_nets {
+    dict set touched $name 1
 }
 puts "eco: [dict size $touched] nets touched"
 
