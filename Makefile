@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all model test-model sim cases ci ci-signoff early signoff signoff-only
+.PHONY: all model test-model sim units cases ci ci-signoff early signoff signoff-only
 
 all: place
 
@@ -22,6 +22,29 @@ cases:
 
 sim:
 	env SIMULATE="$(SIMULATE)" bash tests/run_bench.sh
+
+# Each unit script runs its cases in Verilator and then in the simulator. The scripts run one at a
+# time because every Verilator build takes four threads. A script that stops before its own count
+# is one failure.
+UNIT_SCRIPTS = link tap mbist merger elaborated
+
+units:
+	mkdir -p build/units
+	@passed=0; failed=0; \
+	for unit in $(UNIT_SCRIPTS); do \
+	  env SIMULATE="$(SIMULATE)" bash tests/unit/$${unit}_run.sh > build/units/$$unit.log 2>&1; \
+	  grep -E '^(PASS|FAIL) .* in (Verilator|the simulator)' build/units/$$unit.log | sed "s/^/$$unit: /"; \
+	  count=$$(tail -n 1 build/units/$$unit.log); \
+	  if [[ "$$count" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$$ ]]; then \
+	    passed=$$((passed + BASH_REMATCH[1])); \
+	    failed=$$((failed + BASH_REMATCH[2])); \
+	  else \
+	    echo "$$unit: FAIL stopped early, see build/units/$$unit.log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # PROTOCOL MODEL
 # The link's ordering model must pass as written and fail with each of its deliberate faults switched on.
@@ -61,7 +84,7 @@ early: ci-place
 
 # CI
 # Each step runs even when an earlier one failed as a listed miss; the last line counts the steps.
-CI_STEPS = test-model sim ci-signoff ci-place equiv early
+CI_STEPS = test-model sim units ci-signoff ci-place equiv early
 # The RTL-to-netlist proof has not finished within 50 minutes, so CI gives it 15.
 CI_EQUIV_BUDGET = 900
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Runs the unit benches of the configuration block and the slice decoder on their netlists as Yosys elaborates them.
+# Runs the unit benches of the configuration block and the slice decoder on their netlists as Yosys elaborates them,
+# in Verilator and in the simulator.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -54,18 +55,27 @@ $VERILATOR --top-module tb -Mdir $OUT/obj_dec tests/unit/dsc_dec_tb.sv $OUT/dsc_
 passed=0
 failed=0
 run() {
+  local name=$1
+  shift
   if "$@" > $OUT/last_run.log 2>&1; then
+    echo "PASS $name in Verilator"
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    echo "FAILED: $*"
+    echo "FAIL $name in Verilator: $*"
     grep -E "FAIL|MISMATCH|Error" $OUT/last_run.log | head -10 || true
   fi
 }
 
-run $OUT/obj_cfg/Vcfg_tb
-run $OUT/obj_dec/Vtb +dir=$OUT/vec +ideal
-run $OUT/obj_dec/Vtb +dir=$OUT/vec
+run cfg $OUT/obj_cfg/Vcfg_tb
+run dsc_dec_ideal $OUT/obj_dec/Vtb +dir=$OUT/vec +ideal
+run dsc_dec $OUT/obj_dec/Vtb +dir=$OUT/vec
+
+# SAME CASES IN THE SIMULATOR
+source tests/unit/simulator.sh
+simulate cfg "^[0-9]+ passed, 0 failed$" cfg_tb -DFUNCTIONAL tests/unit/cfg_tb.sv $OUT/cfg.v
+simulate dsc_dec_ideal "^PASS:" tb -DFUNCTIONAL tests/unit/dsc_dec_tb.sv $OUT/dsc_dec.v +dir=$OUT/vec +ideal
+simulate dsc_dec "^PASS:" tb -DFUNCTIONAL tests/unit/dsc_dec_tb.sv $OUT/dsc_dec.v +dir=$OUT/vec
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

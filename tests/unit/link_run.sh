@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the unit benches of link, ratebuf, cmdfifo and cfg in Verilator.
+# Builds and runs the unit benches of link, ratebuf, cmdfifo and cfg in Verilator and in the simulator.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -27,23 +27,42 @@ $VERILATOR --top-module cfg_tb -Mdir $OUT/obj_cfg \
 passed=0
 failed=0
 run() {
+  local name=$1
+  shift
   if "$@" > $OUT/last_run.log 2>&1; then
+    echo "PASS $name in Verilator"
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    echo "FAILED: $*"
+    echo "FAIL $name in Verilator: $*"
     grep -E "FAIL|  " $OUT/last_run.log | head -20 || true
   fi
 }
 
 for name in basic ecc crc truncated window pps soft resets; do
-  run $OUT/obj_link/Vlink_tb +case=$name +dir=$OUT
+  run link_$name $OUT/obj_link/Vlink_tb +case=$name +dir=$OUT
 done
 for seed in 1 2 3; do
-  run $OUT/obj_ratebuf/Vratebuf_tb +seed=$seed
-  run $OUT/obj_cmdfifo/Vcmdfifo_tb +seed=$seed
+  run ratebuf_seed$seed $OUT/obj_ratebuf/Vratebuf_tb +seed=$seed
+  run cmdfifo_seed$seed $OUT/obj_cmdfifo/Vcmdfifo_tb +seed=$seed
 done
-run $OUT/obj_cfg/Vcfg_tb
+run cfg $OUT/obj_cfg/Vcfg_tb
+
+# SAME CASES IN THE SIMULATOR
+source tests/unit/simulator.sh
+LINK="tests/unit/link_tb.sv rtl/link.sv rtl/ratebuf.sv rtl/cmdfifo.sv rtl/cfg.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+  rtl/clock_gate.sv rtl/sram_ratebuf.sv"
+TALLY="^[0-9]+ passed, 0 failed$"
+
+for name in basic ecc crc truncated window pps soft resets; do
+  simulate link_$name "$TALLY" link_tb -DFUNCTIONAL $LINK +case=$name +dir=$OUT
+done
+for seed in 1 2 3; do
+  simulate ratebuf_seed$seed "$TALLY" ratebuf_tb -DFUNCTIONAL \
+    tests/unit/ratebuf_tb.sv rtl/ratebuf.sv rtl/sync_2ff.sv rtl/sram_ratebuf.sv +seed=$seed
+  simulate cmdfifo_seed$seed "$TALLY" cmdfifo_tb -DFUNCTIONAL tests/unit/cmdfifo_tb.sv rtl/cmdfifo.sv rtl/sync_2ff.sv +seed=$seed
+done
+simulate cfg "$TALLY" cfg_tb -DFUNCTIONAL tests/unit/cfg_tb.sv rtl/cfg.sv rtl/sync_2ff.sv
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -140,11 +140,15 @@ module ratebuf_tb;
   int skip_permille = 0;
   int abort_wait = 0;
   bit hold_reader = 1'b0;
+  bit directed_skip = 1'b0;
 
   always @(posedge core_clk) begin
     rd_ready     <= !hold_reader && ($urandom_range(99) < ready_percent);
     rd_abort_clr <= 1'b0;
-    rd_skip      <= 1'b0;
+    // a directed skip drives rd_skip itself, which would otherwise race this clear on the same edge
+    if (!directed_skip) begin
+      rd_skip <= 1'b0;
+    end
     if (rd_valid && rd_ready) begin
       seen.push_back({1'b0, rd_data});
     end
@@ -236,11 +240,13 @@ module ratebuf_tb;
 
   task automatic skip_request(input int count);
     @(posedge core_clk);
+    directed_skip = 1'b1;
     seen.push_back({1'b1, MARK_SKIP, 9'(count)});
     rd_skip_words <= 9'(count);
     rd_skip <= 1'b1;
     @(posedge core_clk);
     rd_skip <= 1'b0;
+    directed_skip = 1'b0;
   endtask
 
   // Directed skips: words present, words still to come, and an abort mark inside

@@ -269,7 +269,7 @@ module scanout_tb;
     m_de    = m_awake && m_show && h < 240 && v < 192;
     m_pixel = (h < 240 && v < 192) ? pixel(h, v) : 24'd0;
     line    = (tear_scanline != 0) ? int'(tear_scanline) : 192;
-    m_te    = te_on && sleep_out && (v >= line || (te_mode && h >= 240));
+    m_te    = te_on && m_awake && (v >= line || (te_mode && h >= 240));
 
     if (p.hsync != hsync || p.vsync != vsync || p.de != m_de) begin
       $error("frame %0d line %0d pixel %0d: hsync %b vsync %b de %b, expected %b %b %b", frames, v, h,
