@@ -43,16 +43,16 @@ Fix
 The ECO keeps 0.15 ns of setup slack. Only the reset path and te lay under it, so the round
 changed little beyond what it repairs anyway.
 
-==========================  ===========  ===========
-Figure (flow, extracted)    margin 0     margin 0.15
-==========================  ===========  ===========
-func setup WNS (slow)       -2.868 ns    -2.873 ns
-func setup TNS (slow)       -19.57 ns    -19.58 ns
-rst_n to byte_clk resets    +0.010 ns    +0.254 ns
-te output                   -           +0.018 ns
+==========================  ===============  ===============
+Figure (flow, extracted)    margin 0         margin 0.15
+==========================  ===============  ===============
+func setup WNS (slow)       -2.868 ns        -2.873 ns
+func setup TNS (slow)       -19.57 ns        -19.58 ns
+rst_n to byte_clk resets    +0.010 ns        +0.254 ns
+te output                   -                +0.018 ns
 hold WNS (slow, fast)       +0.265, +0.101   +0.262, +0.102
-nets touched by the ECO     11,805       12,617
-==========================  ===========  ===========
+nets touched by the ECO     11,805           12,617
+==========================  ===============  ===============
 
 The functional TNS is the seven scan outputs alone. te cannot take the margin, since its pad sets
 its time. The ECO's setup repair runs in the flow's own reading of the constraints, with test_mode
