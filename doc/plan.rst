@@ -341,6 +341,11 @@ the two needs, and utilization sets it:
    * - south pad pitch
      - 107 um, one pitch across the south edge
 
+The starting-utilization check reads the same quantity from the frozen netlist
+and the floorplan's core (52.99% in run 026). The floorplan itself holds 53.2%,
+because the flow adds a tie cell for each of the 19,702 constant pins and
+removes synthesis's 11,716 buffers before placement.
+
 Every later RTL change needs a reason from a report, a review or a failing test,
 recorded in runs/.
 

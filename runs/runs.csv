@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 023,2026-12-20,a0ed615,3_3_place_gp (equivalence),,,,,,
 015,2026-12-20,81473b3,6_final,-2.873,-19.581,0.102,12,0,7694266
 024,2026-12-20,893f943,6_final (GDS with fill and seal ring),0.018,0.000,0.097,5,0,7697223
+025,2026-12-20,893f943,6_final (own checks and decks on run 024),,,,,,
+026,2026-12-21,e379554,6_final (ECO rebuilt; GDS with fill and seal ring),-0.002,-0.002,0.096,5,0,7679936
