@@ -120,6 +120,16 @@ the fill step also matched the deck run's processes and held them for 31 minutes
 pads' and bond pads' inputs carry no gate area in their LEF). The density deck and the LVS extraction
 were still running when these figures were written; the run has given no verdict.
 
+Routing
+-------
+
+The routing check ran alone after the DRC tables, for the ``tool:`` row of run 024::
+
+   OPEN  routing      5 of 6 items passed, 2766 s
+         fail top_layer: 60 nets above Metal5: byte_clk on TopMetal2 at 1459.000 105.000 um, ...
+
+The 60 nets are the chip ports at the bond pads, as before, so the row stands.
+
 CI
 --
 
