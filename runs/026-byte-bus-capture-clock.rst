@@ -133,6 +133,9 @@ The 60 nets are the chip ports at the bond pads, as before, so the row stands.
 CI
 --
 
+A trial of commit 72206db, which carries these records, on a clean clone with an empty HOME passed
+every step but the listed units step, in 32 minutes (6 passed, 1 failed, exit 0). An earlier trial:
+
 A trial of commit b257918 (the same flow, benches and checks as the figures here) on a clean clone
 with an empty HOME ran every step in 37 minutes: all passed but the units step, a listed miss. Its
 summary line counted one more failure: a second attempt, started by mistake in the same folder with an
