@@ -134,10 +134,7 @@ CI
 --
 
 A trial of commit 72206db, which carries these records, on a clean clone with an empty HOME passed
-every step but the listed units step, in 32 minutes (6 passed, 1 failed, exit 0). An earlier trial:
-
-A trial of commit b257918 (the same flow, benches and checks as the figures here) on a clean clone
-with an empty HOME ran every step in 37 minutes: all passed but the units step, a listed miss. Its
-summary line counted one more failure: a second attempt, started by mistake in the same folder with an
+every step but the listed units step, in 32 minutes (6 passed, 1 failed, exit 0). An earlier trial
+of commit b257918 gave the same in 37 minutes, but its summary line counted one more failure: a second attempt, started by mistake in the same folder with an
 emptied environment, failed its test-model step and ended there.
 
