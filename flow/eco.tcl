@@ -23,7 +23,7 @@ set before {}
 foreach inst [$block getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
             lappend nets [[$iterm getNet] getName]
         }
     }
@@ -42,40 +42,15 @@ foreach inst [$block getInsts] {
 }
 insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins u_pad_te/c2p] -buffer_name te_drive -net_name te_drive
 
-# The byte pad passes a falling edge about 0.7 ns later than a rising one (its Liberty, slow corner),
-# so the registers that capture the byte bus on byte_clk's falling edge sat 1.0 ns after the clock's
-# mean arrival, where a port register may stray by 0.6 ns. The leaf buffers that feed their inverters
-# move up the tree to its first net of the pad's polarity, five levels nearer the pad.
-proc tree_net_of_pad_polarity {block pad} {
-    set net [[[$block findInst $pad] findITerm p2c] getNet]
-    set inversions 0
-    for {set level 0} {$level < 4} {incr level} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "eco: byte_clk tree net [$net getName] has [llength $loads] loads before its first branch"
-        }
-        set inst [[lindex $loads 0] getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_inv_* $master]} {
-            incr inversions
-            set net [[$inst findITerm Y] getNet]
-        } elseif {[string match sg13g2_buf_* $master]} {
-            set net [[$inst findITerm X] getNet]
-        } else {
-            error "eco: byte_clk tree reaches $master [$inst getName]"
-        }
-        if {$inversions % 2 == 0} {
-            return $net
-        }
-    }
-    error "eco: no net of the pad's polarity near the byte_clk pad"
-}
-set fall_leaves {}
+# The byte pad passes a falling edge about 0.9 ns later than a rising one (its Liberty, at the 1 ns input
+# transition of the specification), so the 17 registers that capture the byte bus on byte_clk's falling
+# edge sat 0.63 ns (fast corner) after the clock's mean arrival, where a port register may stray by
+# 0.6 ns. Their clock passed the pad, two inverters, an 800 um wire to a leaf buffer and an inverter of
+# its own. Each of those leaf buffers now gives way to one inverter at its registers' centre, driven by
+# the pad itself and driving the registers' clock pins: one stage after the pad instead of four. The pad
+# drives at most five loads, within the Liberty's fanout limit of 8.
+set byte_pad_net [[[$block findInst u_pad_byte_clk] findITerm p2c] getNet]
+set fall_groups {}
 foreach inst [$block getInsts] {
     if {![string match {u_core.u_link.fall_*} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
         continue
@@ -86,17 +61,60 @@ foreach inst [$block getInsts] {
         || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
         error "eco: [$inst getName] is clocked through [$inverter getName] and [$leaf getName], not an inverter on a leaf buffer"
     }
-    dict set fall_leaves [$leaf getName] 1
+    dict lappend fall_groups [$leaf getName] [list $inst $inverter]
 }
-set byte_root [tree_net_of_pad_polarity $block u_pad_byte_clk]
-set moved_nets [list [$byte_root getName]]
-foreach name [dict keys $fall_leaves] {
-    set input [[$block findInst $name] findITerm A]
-    lappend moved_nets [[$input getNet] getName]
-    $input disconnect
-    $input connect $byte_root
+if {[dict size $fall_groups] == 0 || [dict size $fall_groups] > 7} {
+    error "eco: [dict size $fall_groups] leaf buffers feed the falling-edge byte registers"
 }
-puts "eco: [dict size $fall_leaves] leaf buffers of the falling-edge byte registers now on [$byte_root getName]"
+set moved_nets [list [$byte_pad_net getName]]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_8]
+set group 0
+foreach {leaf_name members} $fall_groups {
+    set leaf [$block findInst $leaf_name]
+    set leaf_out [[$leaf findITerm X] getNet]
+    # The leaf buffer may serve these registers alone.
+    foreach iterm [$leaf_out getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact [lmap m $members {[lindex $m 1] getName}] [[$iterm getInst] getName]] < 0} {
+            error "eco: leaf buffer $leaf_name also drives [[$iterm getInst] getName]"
+        }
+    }
+    if {[llength $members] > 8} {
+        error "eco: leaf buffer $leaf_name feeds [llength $members] registers, over the fanout limit"
+    }
+    set x 0
+    set y 0
+    foreach member $members {
+        lassign [[lindex $member 0] getLocation] mx my
+        incr x $mx
+        incr y $my
+    }
+    set name byte_fall_clk_$group
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set driver [odb::dbInst_create $block $inverter_master $name]
+    $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $byte_pad_net
+    [$driver findITerm Y] connect $net
+    foreach member $members {
+        lassign $member register inverter
+        set inverter_out [[$inverter findITerm Y] getNet]
+        set clock_pin [$register findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        if {[llength [$inverter_out getITerms]] == 1} {
+            odb::dbInst_destroy $inverter
+            odb::dbNet_destroy $inverter_out
+        } else {
+            error "eco: inverter [$inverter getName] drives more than [$register getName]"
+        }
+    }
+    lappend moved_nets [[[$leaf findITerm A] getNet] getName] $name
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_out
+    incr group
+}
+puts "eco: [dict size $fall_groups] leaf buffers of the falling-edge byte registers replaced by inverters on the byte pad's output"
 
 # The scan outputs' 5.9 ns on core_clk counts from the ideal edge, behind a tree of about 3 ns, so no
 # repair can meet it. They leave this session's repair, and the constraints written out stay as they were.
@@ -113,7 +131,7 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
             dict set touched [[$iterm getNet] getName] 1
         }
     }
