@@ -163,6 +163,46 @@ if {[dict size $touched]} {
         source $::env(POST_DETAIL_ROUTE_TCL)
     }
 }
+# A wiring fault that the router leaves (a loop, an open or a dead end, which its markers do not count)
+# costs its net the wire, and the net is routed again, for at most two rounds.
+proc wiring_fault_nets {block} {
+    utl::teeStringBegin
+    set count [check_wiring -verbose]
+    set text [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $text \n] {
+        foreach word [lrange [split [string trim $line]] 1 end] {
+            if {$word ne "" && [$block findNet $word] ne "NULL"} {
+                dict set nets $word 1
+                break
+            }
+        }
+    }
+    if {$count > 0 && [dict size $nets] == 0} {
+        error "eco: check_wiring found $count faults on no net that this script could read"
+    }
+    return [dict keys $nets]
+}
+for {set round 0} {$round < 2} {incr round} {
+    set fault_nets [wiring_fault_nets $block]
+    if {![llength $fault_nets]} {
+        break
+    }
+    puts "eco: wiring faults on [llength $fault_nets] nets, routed again: $fault_nets"
+    global_route -start_incremental
+    foreach name $fault_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+    if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+        source $::env(POST_DETAIL_ROUTE_TCL)
+    }
+}
+puts "eco: [check_wiring] wiring faults left"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
