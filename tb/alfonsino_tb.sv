@@ -36,6 +36,7 @@ module alfonsino_tb;
   localparam logic [3:0] EXPECT_DISPLAY = 4'h8;
   localparam logic [3:0] EXPECT_STATUS = 4'hA;
   localparam logic [3:0] EXPECT_DONE = 4'hF;
+  localparam int SATURATION_BURSTS = 780;       // as in the case generator
 
   // PORTS
   logic core_clk = 1'b0;
@@ -971,14 +972,18 @@ module alfonsino_tb;
     for (int id = 9; id < 33; id++) send_burst(id);
     check_status(status);
 
+    // short error bursts until every counter that they reach reads 255
+    for (int id = 33; id < 33 + SATURATION_BURSTS; id++) send_burst(id);
+    check_status(status);
+
     // DCS soft reset mid-slice, then the first burst that the interface allows
-    send_burst(33);
+    send_burst(33 + SATURATION_BURSTS);
     idle_bus(50 - 8);
     after_reset = 1'b1;
-    send_burst(34);
+    send_burst(34 + SATURATION_BURSTS);
     check_screen();
     check_status(status);
-    send_burst(35);
+    send_burst(35 + SATURATION_BURSTS);
     check_status(status);
 
     // MBIST with test_mode high for a while in its first pass, when every SRAM is

@@ -169,6 +169,10 @@ def bad_crc(packet):
     return packet[:-2] + bytes([packet[-2] ^ 0x5A, packet[-1]])
 
 
+# Bursts that take each counter that stops a burst past 255
+SATURATION_BURSTS = 3 * 260
+
+
 # CASES
 
 class Case:
@@ -489,6 +493,21 @@ def mbist_jtag(encoder):
         run.burst(packets)
         run.burst(lines(encoder, keys, [1], [7]))
         run.status(ecc_corrected=2, ecc_uncorrectable=2, crc=4, truncated=2, window=5, overflow=0, protocol=7)
+
+        # COUNTER SATURATION
+        # Every burst carries a corrected header on an unknown short data type and a
+        # rejected column window, and ends in one of the three errors that stop a burst.
+        for burst in range(SATURATION_BURSTS):
+            packets = [flip_bits(dsi.short_packet(0x02, 0x55, 0xAA), 12), column_address(8, 127)]
+            cause = burst % 3
+            if cause == 0:
+                run.burst(packets + [flip_bits(dsi.short_packet(0x02, 0x55, 0xAA), 3, 12)])
+            elif cause == 1:
+                run.burst(packets + [bad_crc(dsi.null_packet(0))])
+            else:
+                run.burst(packets + [dsi.null_packet(8)], keep_words=5)
+        run.status(ecc_corrected=255, ecc_uncorrectable=255, crc=255, truncated=255, window=255, overflow=0,
+                   protocol=255)
 
         # SOFT RESET
         # soft reset after eight lines; GRAM is kept and the counters cleared
