@@ -32,9 +32,9 @@ CHECKS_SLOW_LIBS = $(PLATFORM_DIR_CHECKS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: checks scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput test-checks
+.PHONY: checks scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput top-layer test-checks
 
-checks: scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput
+checks: scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput top-layer
 
 # NETLIST
 $(CHECKS_NETLIST): $(CHECKS_DB)
@@ -103,6 +103,13 @@ clock-report:
 BENCH_LOGS ?= build/bench/workload.log build/bench/burst.log
 throughput: sim
 	$(PYTHON) signoff/throughput.py --limit 760 $(BENCH_LOGS)
+
+# TOP ROUTING LAYER
+# Signal wire and vias up to Metal5 only, read from the routed DEF. It stands in for the sign-off routing
+# check's top_layer item, which counts the chip ports' bond-pad pins on TopMetal2 as nets.
+TOP_LAYER_DEF ?= $(CHECKS_RESULTS)/6_final.def
+top-layer:
+	$(PYTHON) signoff/top_layer.py --lef $(CHECKS_TECH_LEF) --def $(TOP_LAYER_DEF) --top Metal5
 
 # TESTS OF THE SCRIPTS
 # Each script must fail on its bad inputs, and pass on the good ones.
