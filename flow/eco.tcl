@@ -88,10 +88,11 @@ foreach {leaf_name members} $fall_groups {
         incr x $mx
         incr y $my
     }
+    # A cell and a net must not share a name, or a netlist written from the layout is not legal Verilog.
     set name byte_fall_clk_$group
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    set driver [odb::dbInst_create $block $inverter_master $name]
+    set driver [odb::dbInst_create $block $inverter_master byte_fall_inv_$group]
     $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
     $driver setPlacementStatus PLACED
     [$driver findITerm A] connect $byte_pad_net
