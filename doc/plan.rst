@@ -342,7 +342,7 @@ the two needs, and utilization sets it:
      - 107 um, one pitch across the south edge
 
 The starting-utilization check reads the same quantity from the frozen netlist
-and the floorplan's core (52.99% in run 026). The floorplan itself holds 53.2%,
+and the floorplan's core (52.99% in runs 026 and 027). The floorplan itself holds 53.2%,
 because the flow adds a tie cell for each of the 19,702 constant pins and
 removes synthesis's 11,716 buffers before placement.
 

@@ -1,0 +1,183 @@
+027 Falling-edge byte registers clocked one stage after the byte pad, and a clean rebuild to GDS
+================================================================================================
+
+Run 026 left the 17 registers that take the byte bus on byte_clk's falling edge 0.626 ns after the
+clock's mean arrival at the fast corner, where sign-off allows 0.6 ns. Their clock passed the byte
+pad, the tree's two inverters, an 800 um wire to one of four leaf buffers and an inverter of each
+register's own. At the specification's 1 ns input transition the pad passes a falling edge about
+0.9 ns later than a rising one (0.972 against 0.055 ns at the fast corner), so every stage behind it
+adds to a register that already starts late.
+
+Change
+------
+
+Commit 784876f changes the ECO step: each of the four leaf buffers gives way to one sg13g2_inv_8
+(``byte_fall_clk_0`` to ``_3``) at the centre of its registers, driven by the pad's own output and
+driving the registers' clock pins. The old leaf buffers, their inverters and their nets are removed,
+and the pad's output net now has five loads, within the Liberty's fanout limit of 8. Clock nets of
+moved cells are rerouted too; before, the ECO rerouted signal nets only.
+
+The first ECO run of that commit left one Metal1 loop on ``u_core.u_dec[0].u_decoder.u_recon.hist_q[205]``,
+which the router's marker count does not include. Commit 88bd686 adds a repair round: a net with a
+wiring fault loses its wire and is routed again, for at most two rounds; one round cleared it.
+
+Runs
+----
+
+The ECO was built first in a clone at commit 88bd686, and its decks were started on its GDS; the
+machine was shut down during the DRC tables, and the build was lost with it. A clean rebuild of
+commit cd0bacc, whose layout inputs are those of 88bd686, gave the flow figures below and the first
+deck run (``make final``: synthesis to the filled GDS with seal ring in 40 minutes on 8 threads). That
+build was lost in a second shutdown too. The sign-off figures, own checks and decks below come from a
+third clean build, of commit df97c3f, on 2026-12-21 (``make final`` from 09:37 to 10:18). Each of the
+three ECO logs gives the same counts: 1,055 buffers from setup repair, 4,861 + 5 hold buffers,
+13,208 nets touched, one Metal1 loop repaired in one round, 0 markers and 0 wiring faults left.
+
+Flow
+----
+
+==================================  ======================  ======================
+Figure                              Run 026                 Run 027
+==================================  ======================  ======================
+ECO hold buffers                    5,036                   4,866
+nets touched by the ECO             8,828                   13,208
+router markers, wiring faults       0, not checked          0, 0 (after one round)
+func setup WNS, flow (slow)         -0.002 ns               +0.018 ns
+byte_clk setup WNS, flow (slow)                             +0.179 ns
+shift setup WNS, flow (slow)                                +0.781 ns
+hold WNS, flow (slow, fast)         +0.257, +0.096 ns       +0.260, +0.097 ns
+te register clock arrival (slow)                            0.155 ns
+==================================  ======================  ======================
+
+The flow's figures come from its own timing of each mode at one corner a session
+(``build/backend/reports/5_4_eco/timing_summary.log``), in the build of commit cd0bacc.
+
+Sign-off found at once that the netlist it writes from the layout was not legal Verilog: each new
+inverter had the name of its own output net (``byte_fall_clk_0``), and structure, crossings, equiv and
+rtl stopped on it. Commit df97c3f names the cells ``byte_fall_inv_0`` to ``_3`` and keeps the nets'
+names. The ECO, fill and GDS were rebuilt from the same routed database. The new DEF equalled the
+first but for those four component names, and the new GDS equalled the first record for record but
+for the four instance-name properties and the dates. That build's own DRC tables found the same 845
+Pad.fR items as below, and its LVS passed 25 of 26 items in 8,755 s; the one failure was the pending
+row for LVS, under which nothing failed any more, so the row was removed. The build was lost before
+its density deck ended.
+
+Testbench
+---------
+
+The mutation check of commit cd0bacc left four of its 30 mutants alive (26 caught, 20 of 20 in
+control logic, so the check passes). Commit d755fbc adds to the mbist_jtag run 780 short error
+bursts that take the ECC-corrected, ECC-uncorrectable, CRC, truncation, window and protocol counters
+past 255; STATUS must then read 255 for each, and the soft reset that follows must clear them. No run
+had taken a counter past 7, so saturation was unchecked. The run fails on a copy of the RTL whose
+counters stop at 254::
+
+   ERROR at 2567016.3 ns: STATUS 000000000007fe00fefefefefe, expected 000000000007ff00ffffffffff
+   (slice_cycles aside); ecc 254/254 crc 254 truncated 254 window 254 overflow 0 protocol 254
+
+The survivors, and why each stands:
+
+* 15, bit 2 of the overflow counter stuck at 0. The overflow counter cannot be raised from the pins
+  at the specified clocks. A next row's slice start is queued only at the end of that row's first
+  line (32 words for one column), and decoder 0 finishes the previous row 0.54 to 0.70 us after its
+  last word, so the 20-entry command FIFO never fills. This was measured with a probe on decoder 0's
+  busy flag and the FIFO and mark flags over twelve slice contents, and with the stimulus that should
+  overflow the FIFO (a full row, the next row's first line and a PPS, then three one-word commands):
+  all three commands were taken.
+* 31, the rate buffer's count of finished abort marks stuck at odd. It matters only with two marks
+  pending, and decoder 0 decodes an abandoned slice's first line (0.5 us) before the host can send the
+  next write_memory_start line (0.64 us), so a second mark is never pending.
+* 25, the MBIST engine's clock gate always on in functional mode. In IDLE every register on that clock
+  holds or changes only what the next start reloads, and the collar reaches the SRAMs only while BIST
+  is enabled, so the ports cannot show it.
+* 26, the bit-plane search table without reset. Every slice start clears it, and it is read only
+  while a slice decodes.
+
+A slower core clock was tried as a way to stretch the decoder's tail for 15 and 31 and dropped: below
+about 50 MHz the rate buffer's own mark_room assertion fires, because it holds each pointer update for
+three byte_clk cycles (60 ns) while the core reads it two to three core cycles later. The interface
+specification states no minimum core clock frequency; that is listed as an open point.
+
+Sign-off
+--------
+
+On the build of commit df97c3f, every check but the decks ran in one run (4 cores, ``--record``)
+beside the deck run (8 cores). The sign-off command wrote the run's figures to ``runs/signoff.csv``
+(generated by ``signoff run --record``), against which a later whole run compares its own. Its summary, times from the run's start::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   OPEN  size         1 of 2 items passed, 65 s
+         fail cells: 1.4648e+05 cells (at most 96000), buffers and ties aside; 64000 planned
+   PASS  structure    6 of 6 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 437 s
+   PASS  crossings    9 of 9 items passed, 523 s
+   PASS  coverage     3 of 3 items passed, 552 s
+   PASS  bench        9 of 9 items passed, 973 s
+   PASS  placement    3 of 3 items passed, 1566 s
+   PASS  gatesim      8 of 8 items passed, 1722 s
+   PASS  power        5 of 5 items passed, 2305 s
+   PASS  antenna      1 of 1 items passed, 2372 s
+   PASS  grid         11 of 11 items passed, 2482 s
+   PASS  parasitics   3 of 3 items passed, 2741 s
+   PASS  electrical   28 of 28 items passed, 2741 s
+   PASS  slack        63 of 63 items passed, 2754 s
+   PASS  corners      15 of 15 items passed, 2758 s
+   PASS  macros       11 of 11 items passed, 3001 s
+   PASS  ir           2 of 2 items passed, 3317 s
+   PASS  exceptions   3 of 3 items passed, 3630 s
+   PASS  constrained  26 of 26 items passed, 3632 s
+   FAIL  clocks       33 of 34 items passed, 3632 s
+         fail pending/*: nothing fails under the pending row alfonsino:clocks: remove the row
+   PASS  sdc          31 of 31 items passed, 3633 s
+   PASS  rtl          7 of 7 items passed, 5653 s
+         note: not a full proof: 34 of 67327 compare points rest on 20000 random cycles
+   OPEN  routing      5 of 6 items passed, 6056 s
+         fail top_layer: 60 nets above Metal5: byte_clk on TopMetal2 at 1459.000 105.000 um, ...
+   PASS  mutants      2 of 2 items passed, 6246 s
+   PASS  goals        1 of 1 items passed, 0 s
+
+Every clock item passed, the port skew among them, so the ``alfonsino:clocks`` row was removed and
+clocks was run again alone with the list as it now stands (below). The run's verdict was FAIL for that
+stale row alone. Port skew of the registers that take the byte bus, against byte_clk's mean arrival:
+
+======================  ==================  ==================  ==================
+Corner                  Run 026             Run 027             Limit
+======================  ==================  ==================  ==================
+slow, 1.08 V, 125 C     0.434 ns            0.134 ns            0.6 ns
+typical                 0.577 ns            0.367 ns            0.6 ns
+fast, 1.32 V, -40 C     0.626 ns            0.493 ns            0.6 ns
+======================  ==================  ==================  ==================
+
+The worst register at the typical and fast corners is still ``u_core.u_link.fall_data_q[4]`` (1.146 ns
+against a mean of 0.653 ns at the fast corner). The worst slack over every mode and corner is now
++0.184 ns, setup from ``byte_data[9]`` to its rising-edge register at the slow corner (recovery of
+rst_n +0.734 ns, te's output +0.299 ns), and the worst hold +0.071 ns at the fast corner, inside
+merger 1. Power at the burst's activity is 90.35 mW, and the static drop 0.55% on VDD and 0.43% on
+VSS. Mutants: 26 of 30 caught, 20 of 20 in control logic, with the four survivors above.
+
+The routing check's top_layer item was tried again on this layout, as the ``tool:`` row asks, and
+gave the same 60 port nets; its other five items passed (0 of 212,059 signal nets open, no rule
+violation, no short). The row stands, and the project's own top-layer check stands in for it.
+
+Own checks
+----------
+
+========================  ====================================================
+Check                     Run 027
+========================  ====================================================
+scan shift                pass, 8 chains, 21,196 flops
+netlist MBIST             pass, mbist_jtag on the final netlist
+four-state outputs        pass, 14 control outputs known (RTL and netlist)
+current density           pass, 2,276,991 wires and vias, worst 39.6% (TopMetal1, VDD)
+starting utilization      pass, 52.99% (outline's definition)
+clock report              pass, te's register at 0.153 ns against 0.6 ns
+throughput                pass, at most 717 cycles a slice against 760
+top layer                 pass, no signal wire or via above Metal5
+========================  ====================================================
+
+::
+
+   clock core_clk: 19896 registers, insertion 0.153 to 3.279 ns, mean 3.108 ns, skew 3.126 ns
+   clock byte_clk: 1317 registers, insertion 1.418 to 3.003 ns, mean 1.694 ns, skew 1.585 ns
+   clock jtag_tck: 173 registers, insertion 0.789 to 1.945 ns, mean 0.816 ns, skew 1.157 ns
