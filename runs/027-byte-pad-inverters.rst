@@ -149,6 +149,11 @@ typical                 0.577 ns            0.367 ns            0.6 ns
 fast, 1.32 V, -40 C     0.626 ns            0.493 ns            0.6 ns
 ======================  ==================  ==================  ==================
 
+The clocks check, run again alone on the same build with the row removed::
+
+   PASS  clocks       33 of 33 items passed, 2293 s
+         note: 1 listed registers are not held to the mean arrival
+
 The worst register at the typical and fast corners is still ``u_core.u_link.fall_data_q[4]`` (1.146 ns
 against a mean of 0.653 ns at the fast corner). The worst slack over every mode and corner is now
 +0.184 ns, setup from ``byte_data[9]`` to its rising-edge register at the slow corner (recovery of
