@@ -4,7 +4,9 @@ Alfonsino-DDIC implementation plan
 Alfonsino-DDIC is built as one flat level, ``alfonsino``: the chip with its pad
 ring, two DSC slice decoders, eleven SRAMs and about 32,000 cells (estimate
 until the first synthesis). A flat level keeps one timing view and one power
-grid, and at this size place and route and sign-off run in reasonable time. The
+grid, and at this size place and route and sign-off run in reasonable time. With
+no hardened block below it, flat timing across a hierarchy does not apply: the
+sign-off timing of the one level is the chip's. The
 behaviour at the pins is given in the interface note. This note gives how it is
 built and how the sizes were derived.
 

@@ -186,3 +186,51 @@ top layer                 pass, no signal wire or via above Metal5
    clock core_clk: 19896 registers, insertion 0.153 to 3.279 ns, mean 3.108 ns, skew 3.126 ns
    clock byte_clk: 1317 registers, insertion 1.418 to 3.003 ns, mean 1.694 ns, skew 1.585 ns
    clock jtag_tck: 173 registers, insertion 0.789 to 1.945 ns, mean 0.816 ns, skew 1.157 ns
+
+Decks
+-----
+
+The deck run (drc and lvs, 8 cores, ``--record``) started at 10:19, and the first run was started
+beside it at 10:31. The deck run's database step ended at 11:17. At 11:20 the machine had 1.2 GB of
+memory left, and the kernel's out-of-memory killer stopped the deck run's own process (18.9 GB
+resident)::
+
+   Out of memory: Killed process 17463 (python3) total-vm:21011924kB, anon-rss:18858176kB
+
+The deck processes that it had started ran on, but no check of the deck run gave a verdict. Their
+own reports:
+
+* The three DRC tables ended between 12:01 and 12:11 and found the same 845 items as in runs 025 and
+  026, all of the recommended rule Pad.fR, and nothing else::
+
+     front 0    wells 0
+     back  845: Pad.fR_M2 454, Pad.fR_M3 74, Pad.fR_M4 74, Pad.fR_M5 74, Pad.fR_TM1 74, Pad.fR_TM2 95
+
+* The LVS extraction ended at 13:18; the compare, which the killed process would have started, never
+  ran. On the build of commit cd0bacc, whose GDS differed only in the names of four inverters, every
+  LVS item had passed, so the row for LVS is listed again, with that reason.
+* The kit's density deck runs its windowed rules one at a time on one thread. On this die the Activ
+  and gate-poly rules took 10 to 12 minutes each, Metal1's density rules 8 minutes, those of Metal2 to
+  Metal5 under one, and the metal-fill coverage rules (800 um windows) 43 and 29 minutes for Metal1, 29
+  and 7 for Metal2 and 11 for Metal3's first; it was still running at 14:06, with the rest of the
+  metal-fill and TopMetal rules to come, and has not finished on any build.
+
+The cause of the memory shortage is the two runs side by side: the deck run's database step holds
+about 19 GB and its tables up to 8 GB each, while the first run's own process held 12 GB and its
+timing sessions a few GB each. The next deck run must run alone, and needs about four hours with the
+density deck, more than was left in this session.
+
+CI
+--
+
+A trial of commit df97c3f on a clean clone with an empty HOME (``HOME=$(mktemp -d) CI=true bash
+.ci/run``) passed every step but the listed units step, in 26 minutes (6 passed, 1 failed, exit 0):
+test-model 103 s, sim 205 s, units 466 s (listed), ci-signoff 767 s, ci-place 178 s, equiv 93 s,
+early 208 s. Its lock check was not applicable in the clone's folder, which has no locked limits
+beside it.
+
+Noticed and left
+----------------
+
+* The sign-off command counts 158,258 synthesized cells where synthesis's own report, quoted in the
+  plan, gives 158,283; the 25 cells between the two counts were not traced.
