@@ -212,8 +212,9 @@ own reports:
 * The kit's density deck runs its windowed rules one at a time on one thread. On this die the Activ
   and gate-poly rules took 10 to 12 minutes each, Metal1's density rules 8 minutes, those of Metal2 to
   Metal5 under one, and the metal-fill coverage rules (800 um windows) 43 and 29 minutes for Metal1, 29
-  and 7 for Metal2 and 11 for Metal3's first; it was still running at 14:06, with the rest of the
-  metal-fill and TopMetal rules to come, and has not finished on any build.
+  and 7 for Metal2 and 11 for Metal3's first. It was stopped at 14:06, at Metal3's second, with the
+  other metal-fill and the TopMetal rules still to come, since no verdict could come of it; the
+  density deck has not finished on any build.
 
 The cause of the memory shortage is the two runs side by side: the deck run's database step holds
 about 19 GB and its tables up to 8 GB each, while the first run's own process held 12 GB and its
