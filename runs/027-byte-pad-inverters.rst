@@ -228,7 +228,9 @@ A trial of commit df97c3f on a clean clone with an empty HOME (``HOME=$(mktemp -
 .ci/run``) passed every step but the listed units step, in 26 minutes (6 passed, 1 failed, exit 0):
 test-model 103 s, sim 205 s, units 466 s (listed), ci-signoff 767 s, ci-place 178 s, equiv 93 s,
 early 208 s. Its lock check was not applicable in the clone's folder, which has no locked limits
-beside it.
+beside it. A second trial, of commit e639c21 (the pending list as it now stands), gave the same in 30
+minutes: test-model 74 s, sim 179 s, units 436 s (listed), ci-signoff 684 s, ci-place 135 s, equiv
+71 s, early 198 s.
 
 Noticed and left
 ----------------
