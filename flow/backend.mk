@@ -36,7 +36,7 @@ STAMP_INPUTS_cts   = flow/cts_repair.tcl flow/backend_config.mk
 STAMP_INPUTS_grt   = flow/route_prepare.tcl flow/fastroute.tcl
 STAMP_INPUTS_route = tools/route_finish.tcl
 STAMP_INPUTS_eco   = flow/eco.tcl
-STAMP_INPUTS_fill  = flow/fill.drc flow/fill_merge.py
+STAMP_INPUTS_fill  = flow/fill.drc flow/fill_activ.py flow/fill_merge.py flow/fill_density.py
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(BACKEND_ORFS_CMD) do-cts
@@ -95,8 +95,9 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_DEF) $(SEAL_RING)
 	$(BACKEND_ORFS_CMD) FLOW_VARIANT=eco SEAL_GDS=$(abspath $(SEAL_RING)) do-gds
 
 # The kit's fill script runs flat on one thread and had not finished Metal1 to Metal5 after 30
-# minutes, so each metal layer fills in a process of its own by the same rules, and the fill joins the
-# design's top cell. Activ and GatPoly are not filled.
+# minutes, so each metal layer fills in a process of its own by the same rules, Activ fills outside
+# every cell, and the fill joins the design's top cell. GatPoly is not filled (its density passes).
+# The fill stage ends with its own account of the coverage that it gave; the deck judges it.
 FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_DIR    = $(BACKEND_DIR)/fill
 
@@ -105,10 +106,16 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/fill.sha
 	for layer in $(FILL_LAYERS); do \
 		$(GDS_CMD) -r flow/fill.drc -rd layer=$$layer -rd top=$(DESIGN_NAME) -rd fill=$(abspath $(FILL_DIR))/$$layer.gds \
 			$(abspath $<) > $(FILL_DIR)/$$layer.log 2>&1 & \
-	done; wait
+	done; \
+	$(GDS_CMD) -r flow/fill_activ.py -rd design=$(abspath $<) -rd top=$(DESIGN_NAME) \
+		-rd fill_path=$(abspath $(FILL_DIR))/Activ.gds > $(FILL_DIR)/Activ.log 2>&1 & \
+	wait
 	for layer in $(FILL_LAYERS); do grep -q 'Total elapsed' $(FILL_DIR)/$$layer.log || { tail -5 $(FILL_DIR)/$$layer.log; exit 1; }; done
-	$(GDS_CMD) -r flow/fill_merge.py -rd design=$(abspath $<) -rd top=$(DESIGN_NAME) -rd output=$(abspath $@) \
-		-rd fills="$(foreach layer,$(FILL_LAYERS),$(abspath $(FILL_DIR))/$(layer).gds)"
+	grep -q '^activ fill: ' $(FILL_DIR)/Activ.log || { tail -5 $(FILL_DIR)/Activ.log; exit 1; }
+	$(GDS_CMD) -r flow/fill_merge.py -rd design=$(abspath $<) -rd top=$(DESIGN_NAME) -rd output=$(abspath $(FILL_DIR))/merged.gds \
+		-rd fills="$(foreach layer,$(FILL_LAYERS) Activ,$(abspath $(FILL_DIR))/$(layer).gds)"
+	$(GDS_CMD) -r flow/fill_density.py -rd gds=$(abspath $(FILL_DIR))/merged.gds -rd report=$(abspath $(FILL_DIR))/density.rpt
+	mv $(FILL_DIR)/merged.gds $@
 
 final: $(FINAL_GDS)
 	ls -l $(FINAL_DEF) $(FINAL_GDS)

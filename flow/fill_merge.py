@@ -6,5 +6,5 @@ for path in fills.split():  # noqa: F821
     layout.read(path)
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [top]:  # noqa: F821
-    raise SystemExit(f"fill merge: top cells {tops}, expected {top}")  # noqa: F821
+    raise RuntimeError(f"fill merge: top cells {tops}, expected {top}")  # noqa: F821
 layout.write(output)  # noqa: F821
