@@ -95,25 +95,29 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_DEF) $(SEAL_RING)
 	$(BACKEND_ORFS_CMD) FLOW_VARIANT=eco SEAL_GDS=$(abspath $(SEAL_RING)) do-gds
 
 # The kit's fill script runs flat on one thread and had not finished Metal1 to Metal5 after 30
-# minutes, so each metal layer fills in a process of its own by the same rules, Activ fills outside
-# every cell, and the fill joins the design's top cell. GatPoly is not filled (its density passes).
-# The fill stage ends with its own account of the coverage that it gave; the deck judges it.
-FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-FILL_DIR    = $(BACKEND_DIR)/fill
+# minutes, so each metal layer fills in processes of its own by the same rules (the lower metals one
+# for each half of the die), Activ fills outside every cell, and the fill joins the design's top cell.
+# GatPoly is not filled (its density passes). The stage ends with its own account of the coverage that
+# the fill gave; the kit's density deck, run by the sign-off command, judges it.
+LOWER_METALS = Metal1 Metal2 Metal3 Metal4 Metal5
+TOP_METALS   = TopMetal1 TopMetal2
+FILL_PARTS   = $(foreach layer,$(LOWER_METALS),$(layer)_west $(layer)_east) $(TOP_METALS)
+FILL_DIR     = $(BACKEND_DIR)/fill
 
 $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/fill.sha
-	mkdir -p $(FILL_DIR)
-	for layer in $(FILL_LAYERS); do \
-		$(GDS_CMD) -r flow/fill.drc -rd layer=$$layer -rd top=$(DESIGN_NAME) -rd fill=$(abspath $(FILL_DIR))/$$layer.gds \
-			$(abspath $<) > $(FILL_DIR)/$$layer.log 2>&1 & \
+	rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
+	for part in $(FILL_PARTS); do \
+		layer=$${part%_*}; side=$${part#$$layer}; \
+		$(GDS_CMD) -r flow/fill.drc -rd layer=$$layer $${side:+-rd part=$${side#_}} -rd top=$(DESIGN_NAME) \
+			-rd fill=$(abspath $(FILL_DIR))/$$part.gds $(abspath $<) > $(FILL_DIR)/$$part.log 2>&1 & \
 	done; \
 	$(GDS_CMD) -r flow/fill_activ.py -rd design=$(abspath $<) -rd top=$(DESIGN_NAME) \
 		-rd fill_path=$(abspath $(FILL_DIR))/Activ.gds > $(FILL_DIR)/Activ.log 2>&1 & \
 	wait
-	for layer in $(FILL_LAYERS); do grep -q 'Total elapsed' $(FILL_DIR)/$$layer.log || { tail -5 $(FILL_DIR)/$$layer.log; exit 1; }; done
+	for part in $(FILL_PARTS); do grep -q 'Total elapsed' $(FILL_DIR)/$$part.log || { tail -5 $(FILL_DIR)/$$part.log; exit 1; }; done
 	grep -q '^activ fill: ' $(FILL_DIR)/Activ.log || { tail -5 $(FILL_DIR)/Activ.log; exit 1; }
 	$(GDS_CMD) -r flow/fill_merge.py -rd design=$(abspath $<) -rd top=$(DESIGN_NAME) -rd output=$(abspath $(FILL_DIR))/merged.gds \
-		-rd fills="$(foreach layer,$(FILL_LAYERS) Activ,$(abspath $(FILL_DIR))/$(layer).gds)"
+		-rd fills="$(foreach part,$(FILL_PARTS) Activ,$(abspath $(FILL_DIR))/$(part).gds)"
 	$(GDS_CMD) -r flow/fill_density.py -rd gds=$(abspath $(FILL_DIR))/merged.gds -rd report=$(abspath $(FILL_DIR))/density.rpt
 	mv $(FILL_DIR)/merged.gds $@
 
