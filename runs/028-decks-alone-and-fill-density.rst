@@ -101,8 +101,9 @@ CI
 --
 
 A trial of commit f46bf1f on a clean clone with an empty HOME passed every step but the listed units
-step (6 passed, 1 failed). Commit 43c0647 changes only the fill stage's recipe, which CI does not
-run; ``make -n final`` reads it.
+step (6 passed, 1 failed) in 31 minutes: test-model 80 s, sim 158 s, units 344 s (listed),
+ci-signoff 731 s, ci-place 198 s, equiv 98 s, early 226 s. Commit 43c0647 changes only the fill stage's recipe, which CI does
+not run; ``make -n final`` reads it.
 
 Noticed and left
 ----------------
