@@ -92,6 +92,16 @@ The routing check's ``tool:`` row was tried again (``--only routing``, 4 cores, 
 the same layout: 5 of 6 items passed in 1,927 s, and top_layer gave the same 60 port nets on the bond
 pads' TopMetal2. The row stands.
 
+``make final`` at commit 43c0647 reran the fill stage alone (its stamp changed, nothing before it)
+and wrote the filled GDS at 20:41 with the same report, ``build/backend/fill/density.rpt``::
+
+   Activ   die  36.10%  windows  30.03% at (2400, 3200) to  48.71% at (800, 4000)  within the bounds
+   Metal1  die  49.31%  windows  39.88% at (800, 2400) to  62.82% at (4000, 2400)  within the bounds
+   Metal2  die  40.94%  windows  25.52% at (1600, 800) to  56.62% at (4000, 400)  within the bounds
+   Metal3  die  47.91%  windows  29.43% at (2000, 800) to  69.02% at (4000, 400)  within the bounds
+   Metal4  die  54.48%  windows  31.70% at (2800, 800) to  69.66% at (2000, 4000)  within the bounds
+   Metal5  die  53.84%  windows  36.24% at (1600, 1200) to  69.49% at (4000, 400)  within the bounds
+
 The layout viewer exits with 0 when a script raises SystemExit, so the fill merge's guard (one top
 cell of the design's name) could never have stopped the build. The viewer's scripts now raise
 RuntimeError, and the guard was seen to stop a merge with a wrong top-cell name (exit 1), as the
