@@ -1,7 +1,7 @@
 # Metal and TopMetal fill of one layer, by the kit's fill rules, inside the seal ring. Each layer runs
 # in a process of its own and writes its fill alone, so that the layers fill side by side; a lower
 # metal runs as two processes, one for each half of the die (-rd part=west or east), whose fill keeps
-# 0.21 um from the middle so that the halves' shapes stand 0.42 um apart.
+# 0.2125 um from the middle so that the halves' shapes stand 0.425 um apart.
 deep
 threads(1)
 verbose(true)
@@ -26,13 +26,16 @@ inside = input(39, 0).holes
 # take 3.5 um squares on a 5 um pitch (49%, which keeps the windows over the banks under the 75%
 # bound); the channels between routed wires then take bars of 2 x 3, 1 x 3 and 1 x 2 um along the
 # layer's routing direction, and 1 um squares in what is left, each with an origin that moves until no
-# more fit.
+# more fit. Those moving origins fall off the kit's 5 nm drawing grid, so the merge step moves every
+# fill instance down to the grid (less than 5 nm); each margin here is one grid step wider than its
+# rule (0.425 um for 0.42, 1.005 for 1), so that the moved shapes still keep the rules.
 if $layer.start_with?("TopMetal")
   area = inside - (metal.sized(3.0) | trans.sized(4.9) | filler | keepout | trans)
   block = fill_pattern("#{$layer}_FILL").shape(number, 22, box(0.0, 0.0, 5.0, 10.0))
   area.fill(block, hstep(8.05), vstep(13.05))
 else
-  space = 0.42
+  grid = 0.005
+  space = 0.42 + grid
   if $part
     die = inside.bbox
     middle = (die.left + die.right) / 2
@@ -48,7 +51,7 @@ else
   end
   tag = $part ? "#{$layer}_#{$part}" : $layer
   vertical = [10, 50].include?(number)
-  area = inside - (metal.sized(0.42) | filler.sized(space) | trans.sized(1.0) | keepout | trans)
+  area = inside.sized(-grid) - (metal.sized(space) | filler.sized(space) | trans.sized(1.0 + grid) | keepout.sized(grid) | trans)
   square = fill_pattern("#{tag}_FILL_L").shape(number, 22, box(0.0, 0.0, 3.5, 3.5)).margin(space, space)
   rest = area.fill_with_left(square, hstep(5.0), vstep(5.0))
   [[2.0, 3.0], [1.0, 3.0], [1.0, 2.0]].each do |across, along|
