@@ -8,8 +8,8 @@ order, timing and register behaviour are in the interface note.
 Pad ring and supplies
 ---------------------
 
-The die is square, about 3.89 mm on a side (provisional until RTL freeze),
-with a ring of the kit's sg13g2 I/O cells. All 35 signals to the flex sit on the
+The die is 4,417 x 4,417 um, fixed at RTL freeze (the implementation plan,
+section "Outline at RTL freeze"), with a ring of the kit's sg13g2 I/O cells. All 35 signals to the flex sit on the
 south edge in the previous part's order, so the flex carries over unchanged.
 Clock, reset, JTAG and test pads are on the west, east and north edges.
 
@@ -108,3 +108,14 @@ data is valid 19 ns before each edge at the pins and held past it, so the flex
 traces of pix_clk and the pixel signals should be kept within a few
 nanoseconds of each other. pix_clk keeps running in sleep, and the other pixel
 outputs are then low.
+
+Layout
+------
+
+The GDS has one top cell, ``alfonsino``, with the seal ring, the bond pads and
+the fill in it. Metal fill on Metal1 to TopMetal2 and Activ fill are drawn on
+the kit's filler datatype (22), on the 5 nm drawing grid; fill keeps
+0.42 um from metal on Metal1 to Metal5 and 3 um on TopMetal1 and TopMetal2,
+and Activ fill 1.1 um from every cell's outline. The chip's
+sign-off state, the density rules included, is in the project overview
+(Alfonsino-DDIC, section "Status").
