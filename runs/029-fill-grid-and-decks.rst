@@ -130,6 +130,8 @@ Noticed and left
 
 * The record step ended in an error again, "the checks that ran gave no figure", though LVS passed
   and DRC counted 0; ``runs/signoff.csv`` is unchanged.
-* The routing check's ``tool:`` row was not tried again in this run: the command is the same version
-  (1.6d) that run 028 tried, and a routing check beside the deck run would have risked its memory.
+* The routing check's ``tool:`` row was tried again after the decks (``--only routing -j 8``, its own
+  folder, 02:25 to 03:01, 2,166 s) on the same layout: 5 of 6 items passed, and top_layer gave the
+  same 60 port nets on the bond pads' TopMetal2 (byte_clk at (1459, 105) um and 59 more). The row
+  stands.
 * The kit's extra DRC rules, which the command leaves out above 10,000 cells, were not run.
