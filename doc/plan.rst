@@ -2,8 +2,8 @@ Alfonsino-DDIC implementation plan
 ==================================
 
 Alfonsino-DDIC is built as one flat level, ``alfonsino``: the chip with its pad
-ring, two DSC slice decoders, eleven SRAMs and about 32,000 cells (estimate
-until the first synthesis). A flat level keeps one timing view and one power
+ring, two DSC slice decoders, eleven SRAMs and about 150,000 cells (see
+Size). A flat level keeps one timing view and one power
 grid, and at this size place and route and sign-off run in reasonable time. With
 no hardened block below it, flat timing across a hierarchy does not apply: the
 sign-off timing of the one level is the chip's. The
@@ -310,6 +310,33 @@ fixed by the frozen RTL (see Outline at RTL freeze).
 
 The floorplan script reads the macro and pad views and the netlist, finds
 instances by name, and writes the outline, pad ring, macro places and regions.
+
+Size
+~~~~
+
+The first estimate was about 32,000 cells for the whole chip. Trial synthesis
+of the core at the slow corner (run 022, every RTL register kept, scan flops
+barred) showed that each decoder alone is about 64,000 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Decoders
+     - Cells
+     - Area (um2), of which SRAM macros 4,617,236
+   * - 1
+     - 88,479
+     - 5,939,667
+   * - 2
+     - 176,004
+     - 7,068,097
+
+The counts include buffers and tie cells. One decoder cannot meet the limit of
+760 busy cycles per slice, because a 240 x 16 slice is 1,280 groups at one group
+per cycle, so the chip keeps two. The planned size is therefore 150,000 cells,
+and the size limit is twice that (300,000 cells). The chip's own synthesis gives
+146,480 cells once buffers and ties are set aside (run 027).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
