@@ -120,7 +120,30 @@ puts "eco: [dict size $fall_groups] leaf buffers of the falling-edge byte regist
 # The scan outputs' 5.9 ns on core_clk counts from the ideal edge, behind a tree of about 3 ns, so no
 # repair can meet it. They leave this session's repair, and the constraints written out stay as they were.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# SETUP REPAIR BY MODE
+# Setup is repaired in the sign-off modes that time core_clk at its own period. With test_mode free the
+# timer also saw paths through the test bypasses that no mode times. Shift mode clocks at 50 ns and
+# needs no repair.
+set bist_enables [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
+if {[llength $bist_enables] != 13} {
+    error "eco: [llength $bist_enables] BIST enable pins found, where the nine banks and two rate buffers have 13"
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts "eco: setup repair in func mode"
+report_worst_slack -max
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+report_worst_slack -max
+set_case_analysis 1 $bist_enables
+puts "eco: setup repair in bist mode, [llength $bist_enables] BIST enable pins held high"
+report_worst_slack -max
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+report_worst_slack -max
+unset_case_analysis $bist_enables
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# HOLD REPAIR
+# Hold stays with test_mode and scan_en free, so that the shift paths are repaired with the rest.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
@@ -165,33 +188,68 @@ if {[dict size $touched]} {
     }
 }
 # A wiring fault that the router leaves (a loop, an open or a dead end, which its markers do not count)
-# costs its net the wire, and the net is routed again, for at most two rounds.
-proc wiring_fault_nets {block} {
+# costs its net the wire, and the net is routed again. A fault that comes back on the same net after a
+# round takes the wires of the nets on the cells around it too, so that the router has room to route
+# the net another way.
+proc wiring_faults {block} {
     utl::teeStringBegin
     set count [check_wiring -verbose]
     set text [utl::teeStringEnd]
-    set nets {}
+    set faults {}
     foreach line [split $text \n] {
         foreach word [lrange [split [string trim $line]] 1 end] {
             if {$word ne "" && [$block findNet $word] ne "NULL"} {
-                dict set nets $word 1
+                if {![regexp {\(([-0-9.]+), ([-0-9.]+)\)} $line -> x y]} {
+                    error "eco: no place in the wiring fault line: $line"
+                }
+                dict set faults $word [list $x $y]
                 break
             }
         }
     }
-    if {$count > 0 && [dict size $nets] == 0} {
+    if {$count > 0 && [dict size $faults] == 0} {
         error "eco: check_wiring found $count faults on no net that this script could read"
+    }
+    return $faults
+}
+proc nets_near {block x y} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {4 * $dbu}]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $px - $reach || [$box xMin] > $px + $reach
+            || [$box yMax] < $py - $reach || [$box yMin] > $py + $reach} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] 1
+            }
+        }
     }
     return [dict keys $nets]
 }
-for {set round 0} {$round < 2} {incr round} {
-    set fault_nets [wiring_fault_nets $block]
-    if {![llength $fault_nets]} {
+set seen_faults {}
+for {set round 0} {$round < 3} {incr round} {
+    set faults [wiring_faults $block]
+    if {![dict size $faults]} {
         break
     }
-    puts "eco: wiring faults on [llength $fault_nets] nets, routed again: $fault_nets"
+    set reroute [dict keys $faults]
+    dict for {name place} $faults {
+        if {[dict exists $seen_faults $name]} {
+            lappend reroute {*}[nets_near $block {*}$place]
+        }
+        dict set seen_faults $name 1
+    }
+    set reroute [lsort -unique $reroute]
+    puts "eco: wiring faults on [dict size $faults] nets ([dict keys $faults]), [llength $reroute] nets routed again"
     global_route -start_incremental
-    foreach name $fault_nets {
+    foreach name $reroute {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -203,7 +261,11 @@ for {set round 0} {$round < 2} {incr round} {
         source $::env(POST_DETAIL_ROUTE_TCL)
     }
 }
-puts "eco: [check_wiring] wiring faults left"
+set faults_left [check_wiring]
+if {$faults_left > 0} {
+    error "eco: $faults_left wiring faults left after three rounds"
+}
+puts "eco: no wiring fault left"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
