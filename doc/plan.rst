@@ -102,8 +102,10 @@ Throughput
      - 256 x 200 pix_clk periods, 4.82 ms
 
 The link cannot keep both decoders busy, so a sustained write leaves them
-starved most of the time. The testbench therefore measures the slice budget and
-the peak power in a burst in which both decoders run from full rate buffers.
+starved most of the time, and no traffic at the pins can fill a rate buffer
+ahead of its decoder. The testbench therefore measures the slice budget and the
+peak power in a burst of back-to-back line packets at the byte bus's full rate,
+in which both decoders decode as fast as the link lets them.
 
 Memories
 --------
