@@ -75,8 +75,11 @@ ci-signoff:
 signoff: final
 	$(MAKE) --no-print-directory signoff-only
 
+# SIGNOFF_FLAGS takes the core count and --record, e.g. SIGNOFF_FLAGS="-j 12 --record".
+SIGNOFF_FLAGS ?=
+
 signoff-only:
-	$(SIGNOFF) run signoff/alfonsino.toml --out build/signoff/alfonsino
+	$(SIGNOFF) run signoff/alfonsino.toml $(SIGNOFF_FLAGS) --out build/signoff/alfonsino
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final CHECKS_RESULTS=$(ECO_RESULTS)
 
 early: ci-place
