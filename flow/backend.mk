@@ -7,7 +7,7 @@ BACKEND_RESULTS    = $(BACKEND_LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/bas
 BACKEND_LOGS       = $(BACKEND_LAYOUT_DIR)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 BACKEND_REPORTS    = $(BACKEND_DIR)/reports
 
-.PHONY: backend-placed cts grt route eco final routed-picture
+.PHONY: backend-placed cts grt route eco final routed-picture pictures
 
 # Timing of one stage in every mode, one corner a session: setup at the slow corner, hold at both.
 define STAGE_TIMING
@@ -124,12 +124,30 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/fill.sha
 final: $(FINAL_GDS)
 	ls -l $(FINAL_DEF) $(FINAL_GDS)
 
-# PICTURE
-ROUTED_PICTURE = $(BACKEND_DIR)/$(DESIGN_NAME)_routed.png
+# PICTURES
+# The placement by unit, the routed layout and the worst setup path of each mode at the slow corner,
+# all drawn from the layout that sign-off judged. They read the DEF that the sign-off command exported
+# from the final layout, because the build's own DEF may have been rebuilt since, and that run's
+# reports: each mode's worst setup check from its report.json, and the path's pins from
+# timing/MODE/slow_1p08V_125C/setup.rpt.
+PICTURE_DIR   = $(BACKEND_DIR)/pictures
+PICTURE_DEF  ?= $(SIGNOFF_OUT)/layout/final.def
+PICTURE_LEFS  = $(FLOW_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+PICTURE_LIMIT = 1000000
 
-routed-picture: $(FINAL_DEF)
-	env FLOW_PICTURE_DEF=$(abspath $(FINAL_DEF)) FLOW_PICTURE=$(abspath $(ROUTED_PICTURE)) \
+routed-picture:
+	mkdir -p $(PICTURE_DIR) doc/figures
+	rm -f $(PICTURE_DIR)/routed.png
+	env FLOW_PICTURE_DEF=$(abspath $(PICTURE_DEF)) FLOW_PICTURE=$(abspath $(PICTURE_DIR))/routed.png \
 		$(PICTURE_CMD) flow/routed_picture.tcl
-	test $$(stat -c %s $(ROUTED_PICTURE)) -lt 300000
-	mkdir -p doc/figures
-	cp $(ROUTED_PICTURE) doc/figures/$(DESIGN_NAME)_routed.png
+	test $$(stat -c %s $(PICTURE_DIR)/routed.png) -lt $(PICTURE_LIMIT)
+	cp $(PICTURE_DIR)/routed.png doc/figures/
+
+pictures: routed-picture
+	$(PYTHON) flow/layout_pictures.py --def $(PICTURE_DEF) --lef $(PICTURE_LEFS) \
+		--report $(SIGNOFF_OUT)/report.json --timing $(SIGNOFF_OUT)/timing \
+		--placement $(PICTURE_DIR)/placement.png --paths $(PICTURE_DIR)/worst_setup_paths.png
+	for picture in placement worst_setup_paths; do \
+		test $$(stat -c %s $(PICTURE_DIR)/$$picture.png) -lt $(PICTURE_LIMIT) || exit 1; \
+		cp $(PICTURE_DIR)/$$picture.png doc/figures/; \
+	done

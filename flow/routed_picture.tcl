@@ -21,5 +21,5 @@ gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Regions" visible false
 gui::set_display_controls "Blockages/*" visible false
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 560 \
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 900 \
     $::env(FLOW_PICTURE)
