@@ -119,3 +119,20 @@ the kit's filler datatype (22), on the 5 nm drawing grid; fill keeps
 and Activ fill 1.1 um from every cell's outline. The chip's
 sign-off state, the density rules included, is in the project overview
 (Alfonsino-DDIC, section "Status").
+
+The routed layout of run 027 is shown below with its signal wiring on Metal3
+to Metal5. The second picture draws the worst setup path of each mode at the
+slow corner over the south-west of the core, from the sign-off timing reports
+of the same run. In the func and bist modes it runs from the byte_data[9] pad
+to its rising-edge capture register at the west end of the link's rows, about
+1.2 mm west of the pad (0.184 ns). In the shift mode it stays inside the
+first rate buffer's logic (6.631 ns). Both pictures come from
+``make pictures``.
+
+.. image:: figures/routed.png
+   :width: 600
+   :alt: routed die, Metal3 to Metal5
+
+.. image:: figures/worst_setup_paths.png
+   :width: 600
+   :alt: worst setup path of each mode at the slow corner
