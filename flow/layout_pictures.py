@@ -176,8 +176,10 @@ def find_path(timing_dir, mode, slack, start, end):
     """The mode's worst path in its own report. A path under a max-delay exception appears in every mode
     with the same slack but may fall outside a mode's listed paths, so the other modes' reports at the
     same corner are searched next for the same start, end and slack."""
-    order = [mode] + [other for other in MODES if other != mode]
-    for source in order:
+    own = Path(timing_dir) / mode / SLOW_CORNER / "setup.rpt"
+    if not own.exists():
+        raise SystemExit(f"{mode}: no setup report {own}")
+    for source in [mode] + [other for other in MODES if other != mode]:
         report = Path(timing_dir) / source / SLOW_CORNER / "setup.rpt"
         if not report.exists():
             continue
