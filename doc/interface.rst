@@ -186,6 +186,21 @@ Clocks and resets
      - 94.112 ns
      - output, core_clk divided by 8
 
+core_clk must not run below 74.2 MHz while byte_clk runs at 50 MHz. The link has
+no flow control, and a window one column wide fills that column's rate buffer
+with a slice (16 lines of 30 words, 32 byte_clk cycles a line) in 512 byte_clk
+cycles, while the decoder may take 760 core_clk cycles for it. So
+760 x T(core_clk) must not exceed 512 x T(byte_clk). The rate buffer's 256 words
+let a short write run a little slower. The other crossings need less:
+
+* A rate buffer holds each published write pointer for four byte_clk cycles,
+  and core_clk loads it at most three core_clk cycles after the toggle that
+  announces it. With the 10 ns allowed for skew between the pointer and its
+  toggle, 3 x T(core_clk) + 10 ns must stay under 4 x T(byte_clk), that is
+  core_clk above 42.9 MHz.
+* Error events cross as toggles held for one byte_clk cycle, so core_clk must be
+  faster than byte_clk (50 MHz) for every event to be counted.
+
 The three input clocks are mutually asynchronous. In scan shift core_clk and
 byte_clk run at 20 MHz.
 
@@ -659,8 +674,10 @@ The testbench prints it as ``FIGURE slice_cycles N``.
 A slice is exactly 480 rate-buffer words (16 lines of 30 words). After the last
 group of a slice the decoder discards any words left in the slice, and it never
 reads a word of the next slice. A rate buffer holds 256 words. The link fills
-one column at most at 25 Mwords/s and a decoder empties it at about 64 Mwords/s,
-so a rate buffer does not overflow while its decoder runs.
+a column's rate buffer at most at 46.9 Mwords/s, when the window is one column
+wide (30 words in every 32 byte_clk cycles), and at 25 Mwords/s when lines span
+both columns. A decoder empties it at 53.7 Mwords/s or more (480 words in at most
+760 cycles at 85 MHz), so a rate buffer does not overflow while its decoder runs.
 
 Scan-out
 --------
