@@ -80,7 +80,8 @@ start-utilization:
 # CLOCKS
 # Insertion and skew per clock on a layout with its tree; with CLOCK_SPEF empty, wires are estimated
 # from the placement. The floorplan's own utilization is printed too, with the tie cells that the flow
-# adds and without the buffers that it removes, for comparison; no limit is set on it.
+# adds and without the buffers that it removes, for comparison; no limit is set on it. The GRAM has nine
+# banks, and a layout on which another count is found by their master fails, so that none goes unreported.
 CLOCK_DEF   ?= $(CHECKS_RESULTS)/6_final.def
 CLOCK_SPEF  ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 clock-report:
@@ -92,9 +93,10 @@ clock-report:
 	grep '^utilization\|^clock\|^error' $(CHECKS_DIR)/clock_report/start.log; \
 	env CHECK_LEFS="$(CHECKS_LEFS)" CHECK_DEF=$(CLOCK_DEF) CHECK_LIBS="$(CHECKS_SLOW_LIBS)" \
 		CHECK_SDC=constraints/alfonsino.sdc CHECK_SPEF=$(CLOCK_SPEF) CHECK_RC=$(PLATFORM_DIR_CHECKS)/setRC.tcl \
-		CHECK_CLOCKS="core_clk byte_clk jtag_tck" $(OPENROAD) -no_init -threads 2 -exit signoff/clock_report.tcl \
+		CHECK_CLOCKS="core_clk byte_clk jtag_tck" CHECK_GRAM_BANKS=9 \
+		$(OPENROAD) -no_init -threads 2 -exit signoff/clock_report.tcl \
 		> $(CHECKS_DIR)/clock_report/clocks.log 2>&1 || status=1; \
-	grep '^utilization\|^clock\|^  \|^parasitics\|^error' $(CHECKS_DIR)/clock_report/clocks.log; \
+	grep '^utilization\|^clock\|^gram\|^  \|^parasitics\|^error' $(CHECKS_DIR)/clock_report/clocks.log; \
 	exit $$status
 
 # THROUGHPUT

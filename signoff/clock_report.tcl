@@ -137,6 +137,25 @@ proc insertion {pin clock} {
     return $rise
 }
 
+# EARLY BRANCHES
+# Registers that leave a clock's balanced tree on purpose, by instance pattern, each with its reason.
+# They are reported apart, so that the skew and insertion of each tree are the tree's own.
+set early_branches {
+    {u_core.u_scanout.te_q*} "te's register hangs on the core_clk pad's net to meet te's output delay"
+    {u_core.u_link.fall_*}   "the falling-edge byte registers take byte_clk from inverters on the pad"
+}
+
+proc branch_of {pin} {
+    set name [get_full_name $pin]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    foreach {pattern reason} $::early_branches {
+        if {[string match $pattern $inst]} {
+            return $pattern
+        }
+    }
+    return ""
+}
+
 foreach name $clocks {
     set clock [get_clocks -quiet $name]
     if {$clock eq ""} {
@@ -151,13 +170,27 @@ foreach name $clocks {
     set early ""
     set late ""
     set total 0.0
+    set tree 0
     set missed 0
+    set others 0
+    set branches {}
     foreach pin $pins {
         set delay [insertion $pin $clock]
         if {![string is double -strict $delay] || abs($delay) > 1e6} {
             incr missed
             continue
         }
+        # A two-port macro is listed under both its clocks, with every clock pin.
+        if {[lsearch -exact [lmap other [get_property $pin clocks] {get_name $other}] $name] < 0} {
+            incr others
+            continue
+        }
+        set branch [branch_of $pin]
+        if {$branch ne ""} {
+            dict lappend branches $branch [list $delay [get_full_name $pin]]
+            continue
+        }
+        incr tree
         set total [expr {$total + $delay}]
         if {$early eq "" || $delay < [lindex $early 0]} {
             set early [list $delay [get_full_name $pin]]
@@ -170,11 +203,86 @@ foreach name $clocks {
         lappend failures "no $name arrives at $missed of its [llength $pins] registers"
         continue
     }
-    puts [format "clock %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-        $name [llength $pins] [lindex $early 0] [lindex $late 0] [expr {$total / [llength $pins]}] \
+    if {$tree == 0} {
+        lappend failures "no registers on the tree of $name"
+        continue
+    }
+    set mean [expr {$total / $tree}]
+    puts [format "clock %s: %d registers, %d on its tree, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        $name [llength $pins] $tree [lindex $early 0] [lindex $late 0] $mean \
         [expr {[lindex $late 0] - [lindex $early 0]}]]
     puts "  earliest [lindex $early 1]"
     puts "  latest   [lindex $late 1]"
+    if {$others} {
+        puts "  $others clock pins on another clock left out"
+    }
+
+    # Reported only. te's register keeps its own budget below.
+    dict for {pattern members} $branches {
+        set delays [lsort -real [lmap member $members {lindex $member 0}]]
+        puts [format "  early branch %s: %d registers, insertion %.3f to %.3f ns, %+.3f to %+.3f ns from the tree's mean" \
+            $pattern [llength $members] [lindex $delays 0] [lindex $delays end] \
+            [expr {[lindex $delays 0] - $mean}] [expr {[lindex $delays end] - $mean}]]
+        puts "    reason: [dict get $early_branches $pattern]"
+        foreach member [lsort -real -index 0 $members] {
+            lassign $member delay pin
+            if {$delay < [lindex $early 0]} {
+                set place [format "%.3f ns before the tree's earliest" [expr {[lindex $early 0] - $delay}]]
+            } elseif {$delay > [lindex $late 0]} {
+                set place [format "%.3f ns after the tree's latest" [expr {$delay - [lindex $late 0]}]]
+            } else {
+                set place "within the tree's range"
+            }
+            puts [format "    %.3f ns, %+.3f ns from the mean, %s: %s" $delay [expr {$delay - $mean}] $place $pin]
+        }
+    }
+}
+
+# GRAM READ CAPTURE
+# The capture registers of a bank are found by tracing its read data through the fan-out to register
+# data pins. Their clock is compared with the bank's own, capture minus bank, so a negative figure
+# comes off the read path's setup margin. No limit is set.
+set banks {}
+foreach cell [get_cells -quiet -filter "ref_name==RM_IHPSG13_1P_2048x64_c2_bm_bist" *] {
+    dict set banks [get_full_name $cell] $cell
+}
+set bank_count [setting CHECK_GRAM_BANKS]
+if {$bank_count ne "" && [dict size $banks] != $bank_count} {
+    lappend failures "found [dict size $banks] GRAM banks, expected $bank_count"
+}
+set worst ""
+foreach bank [lsort -dictionary [dict keys $banks]] {
+    set cell [dict get $banks $bank]
+    set bank_clock [get_pins -of_objects $cell -filter "name==A_CLK"]
+    if {[llength $bank_clock] != 1 || [llength [get_property $bank_clock clocks]] != 1} {
+        lappend failures "GRAM bank $bank has no single clock"
+        continue
+    }
+    set clock [get_property $bank_clock clocks]
+    set bank_delay [insertion $bank_clock $clock]
+    set captures {}
+    foreach endpoint [get_fanout -from [get_pins -of_objects $cell -filter "direction==output"] -endpoints_only -flat] {
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock==1"]
+        if {[llength $clock_pin] == 1} {
+            dict set captures [get_full_name $clock_pin] [expr {[insertion $clock_pin $clock] - $bank_delay}]
+        }
+    }
+    if {[dict size $captures] == 0} {
+        lappend failures "the read data of GRAM bank $bank reaches no register"
+        continue
+    }
+    set skews [lsort -real -stride 2 -index 1 $captures]
+    lassign [lrange $skews 0 1] first_pin first_skew
+    set last_skew [lindex $skews end]
+    puts [format "gram bank %s: clock %.3f ns, %d capture registers, skew %+.3f to %+.3f ns, capture minus bank" \
+        $bank $bank_delay [dict size $captures] $first_skew $last_skew]
+    puts "  earliest capture $first_pin"
+    if {$worst eq "" || $first_skew < [lindex $worst 0]} {
+        set worst [list $first_skew $bank]
+    }
+}
+if {$worst ne ""} {
+    puts [format "gram worst capture skew %+.3f ns at %s, reported only" {*}$worst]
 }
 
 # TEARING EFFECT
