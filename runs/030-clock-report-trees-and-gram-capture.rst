@@ -12,7 +12,7 @@ after the bank's clock.
 Fix
 ---
 
-Commit 59393cb changes ``signoff/clock_report.tcl`` and its make target:
+Commit b99aae1 changes ``signoff/clock_report.tcl`` and its make target:
 
 * A list in the script names the early branches by instance pattern, each with its reason:
   ``u_core.u_scanout.te_q*`` (te's output delay) and ``u_core.u_link.fall_*`` (the falling-edge byte

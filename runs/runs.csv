@@ -24,4 +24,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027,2026-12-21,df97c3f,6_final (clean rebuild; GDS with fill and seal ring; sign-off figures),0.184,0.000,0.071,5,0,7699853
 028,2026-12-21,df97c3f,decks alone on run 027's build (LVS passes; the deck finds 109 density markers),,,,,,
 029,2026-12-22,5785906,decks alone on run 027's layout with the fill moved onto the 5 nm grid (DRC: 0 markers counted; LVS passes),,,,,0,
-030,2026-12-22,59393cb,6_final (clock report: trees without early branches; GRAM capture skew reported),,,,,,
+030,2026-12-22,b99aae1,6_final (clock report: trees without early branches; GRAM capture skew reported),,,,,,
