@@ -34,6 +34,12 @@ Every input is a plain CMOS input of the pad ring's supply, and every output a
 an input edge of about 1 ns. rst_n must be held low until both supplies and
 core_clk are stable. byte_clk does not need to run during reset.
 
+core_clk must run at 74.2 MHz or faster while byte_clk runs at 50 MHz (in
+general, 760 core_clk periods must fit in 512 byte_clk periods). A window one
+column wide fills its rate buffer faster than a slower core can decode it, and
+the byte bus has no flow control. The derivation is in the interface note,
+section "Clocks and resets".
+
 Pins that the application does not use:
 
 * test_mode and scan_en must be tied low, and scan_in may be tied low.
