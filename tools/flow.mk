@@ -91,3 +91,7 @@ printf '%s\n' \
 	"log_file: layout.log" > $(EQUIV_DIR)/layout.yaml
 cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config layout.yaml && $(EQCHECK) --config rtl.yaml
 endef
+
+# Sessions of the hand-off views. They run one after another, each on a few threads.
+VIEWS_THREADS ?= 3
+VIEWS_PNR_CMD = $(LAYPNR) -no_init -threads $(VIEWS_THREADS) -exit
