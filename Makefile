@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 include signoff/checks.mk
+include flow/views.mk
 
 # MODEL AND TESTS
 # The model, the floorplan check and the sign-off scripts each have a test folder of their own.

@@ -11,7 +11,9 @@ Pad ring and supplies
 The die is 4,417 x 4,417 um, fixed at RTL freeze (the implementation plan,
 section "Outline at RTL freeze"), with a ring of the kit's sg13g2 I/O cells. All 35 signals to the flex sit on the
 south edge in the previous part's order, so the flex carries over unchanged.
-Clock, reset, JTAG and test pads are on the west, east and north edges.
+Clock, reset, JTAG and test pads are on the west, east and north edges. Every
+bond pad, with its slot, I/O cell and centre on the die, is listed in the
+pinout note (Alfonsino-DDIC pinout), which is generated from the final layout.
 
 .. list-table::
    :header-rows: 1
