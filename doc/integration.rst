@@ -144,3 +144,72 @@ first rate buffer's logic (6.631 ns). Both pictures come from
 .. image:: figures/worst_setup_paths.png
    :width: 600
    :alt: worst setup path of each mode at the slow corner
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views into ``build/views`` from the final
+layout and the sign-off constraints. Each view is read back once by the tool
+that reads it at integration, and the target stops when one fails to read.
+Timing views come at the sign-off corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C, each written in a timing session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - Files
+     - Read back
+   * - GDS
+     - ``alfonsino.gds``
+     - KLayout: one top cell, the die's outline, and TopMetal2 at the
+       centre of every bond pad in the pinout
+   * - Abstract
+     - ``alfonsino.lef``
+     - the layout tool: the die's outline, 64 pins (60 signals, VDD, VSS,
+       IOVDD and IOVSS) with one TopMetal2 shape on each of the 74 bond pads,
+       and obstructions on Metal1 to TopMetal2
+   * - Netlists
+     - ``alfonsino.v``, ``alfonsino_pg.v``
+     - the layout tool, linked to the cells' LEF; in the second every supply
+       pin must be connected
+   * - Parasitics
+     - ``alfonsino_<corner>.spef``
+     - the timer, with the netlist, for flat timing
+   * - Timing models
+     - ``alfonsino_<corner>.lib``
+     - the timer, as one cell under the func constraints
+   * - Constraints
+     - ``alfonsino_<mode>.sdc`` for func, shift and bist
+     - the timer, which must give the same worst and total slacks as from
+       the source constraints
+   * - Scan chains
+     - ``alfonsino_scan_chains.csv``
+     - traced from each scan_in pad to its scan_out pad through the scan
+       flops: clock, length, first and last register
+   * - Pinout
+     - ``alfonsino_pinout.csv``
+     - compared with the pinout note; ``make pinout-check`` fails when they
+       differ, and ``make pinout-doc`` writes the note again
+
+Notes on the views:
+
+* The netlists leave out the bond pads, corners, pad fillers and fill cells,
+  which carry no logic. The SPEF still names the bond pad on each port net,
+  so the timer warns once for each of those 60 nets.
+* The kit's extraction rules hold one model, so the three SPEF files carry the
+  same parasitics, and the corners differ in their cell libraries alone.
+* The timing models are written in func mode from constraints that set no
+  driving cell, because a driving cell on a clock port would be counted into
+  every arc. Scan ports have no arcs in them, since scan_en holds the scan
+  outputs low in that mode.
+* A model leaves out the path exceptions that name an end point: the pixel
+  outputs' two-cycle path and the 10 ns limit between core_clk and byte_clk,
+  which bounds rst_n into the byte_clk reset synchronizer. The level above must set them again, as the design's own
+  constraints do. The model's port checks already hold the 5% derate of the
+  paths inside, and its clock-to-output arcs take the derate of the level
+  above.
+* ``reports/model_vs_flat.rpt`` compares, port by port, the worst setup and
+  hold slack through the model with flat timing of the netlist and SPEF, for a
+  few ports of each clock at every corner.
