@@ -182,8 +182,8 @@ fast_1p32V_m40C, each written in a timing session of its own.
      - the timer, as one cell under the func constraints
    * - Constraints
      - ``alfonsino_<mode>.sdc`` for func, shift and bist
-     - the timer, which must give the same worst and total slacks as from
-       the source constraints
+     - the timer, which must give the same worst and total slacks, and the
+       same worst slack through every port, as from the source constraints
    * - Scan chains
      - ``alfonsino_scan_chains.csv``
      - traced from each scan_in pad to its scan_out pad through the scan
@@ -197,19 +197,19 @@ Notes on the views:
 
 * The netlists leave out the bond pads, corners, pad fillers and fill cells,
   which carry no logic. The SPEF still names the bond pad on each port net,
-  so the timer warns once for each of those 60 nets.
+  so the timer warns about the bond pad on each of those 60 nets.
 * The kit's extraction rules hold one model, so the three SPEF files carry the
   same parasitics, and the corners differ in their cell libraries alone.
 * The timing models are written in func mode from constraints that set no
   driving cell, because a driving cell on a clock port would be counted into
-  every arc. Scan ports have no arcs in them, since scan_en holds the scan
-  outputs low in that mode.
+  every arc. That mode holds test_mode and scan_en low, so those two pins
+  and the scan outputs, which scan_en holds low, have no arcs in a model.
 * A model leaves out the path exceptions that name an end point: the pixel
   outputs' two-cycle path and the 10 ns limit between core_clk and byte_clk,
-  which bounds rst_n into the byte_clk reset synchronizer. The level above must set them again, as the design's own
-  constraints do. The model's port checks already hold the 5% derate of the
-  paths inside, and its clock-to-output arcs take the derate of the level
-  above.
+  which bounds rst_n into the byte_clk reset synchronizer. The level above
+  must set them again, as the design's own constraints do. The model's port
+  checks already hold the 5% derate of the paths inside, and its
+  clock-to-output arcs take the derate of the level above.
 * ``reports/model_vs_flat.rpt`` compares, port by port, the worst setup and
   hold slack through the model with flat timing of the netlist and SPEF, for a
   few ports of each clock at every corner.
