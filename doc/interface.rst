@@ -211,6 +211,12 @@ reset until byte_clk runs. ``jtag_trst_n`` resets the TAP alone. While
 ``test_mode`` is high, rst_n reaches the registers directly, without the
 synchronizers.
 
+rst_n must be low from power-up until core_clk runs, and then for at least
+2 core_clk cycles, and for at least 2 byte_clk cycles if byte_clk runs during
+the reset. The synchronizers are two registers deep. One that is clocked while
+rst_n is high before any reset shifts the high level in and releases a domain
+whose registers were never reset.
+
 After rst_n the GRAM contents are undefined and every register holds the reset
 value listed below. The host must send the configuration, a PPS and a full frame
 before it turns the display on.

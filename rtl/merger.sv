@@ -253,7 +253,10 @@ module merger #(
 
   assign grp_ready  = ready_q && !hold;
 
-  no_overflow: assert property (@(posedge core_clk) !(push && count_q == (PTR_WIDTH+1)'(ROWS) && !pop_row));
+  /* verilator lint_off SYNCASYNCNET */
+  no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(push && count_q == (PTR_WIDTH+1)'(ROWS) && !pop_row));
+  /* verilator lint_on SYNCASYNCNET */
   assign lb_written = written_q;
 
   // WRITE PORT

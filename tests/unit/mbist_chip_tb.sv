@@ -117,10 +117,9 @@ module mbist_chip_tb;
     tms = 1'b1;
     tdi = 1'b0;
     trst_n = 1'b1;
-    rst_n = 1'b1;
+    rst_n = 1'b0;     // held from power-up
     #(2 * TCK_HALF);
     trst_n = 1'b0;
-    rst_n = 1'b0;
     #(2 * TCK_HALF);
     trst_n = 1'b1;
     rst_n = 1'b1;
