@@ -37,6 +37,8 @@ module alfonsino_tb;
   localparam logic [3:0] EXPECT_STATUS = 4'hA;
   localparam logic [3:0] EXPECT_DONE = 4'hF;
   localparam int SATURATION_BURSTS = 780;       // as in the case generator
+  localparam logic [31:0] TAIL_WORD = 32'hFFFF_FFFF;   // a header with a bad ECC, if parsed
+  localparam int SOFT_TAIL = 32;                // words sent on after the soft reset
 
   // PORTS
   logic core_clk = 1'b0;
@@ -204,7 +206,8 @@ module alfonsino_tb;
 
   // Sends the next burst of the case file, which must carry the given number.
   // The lead-in makes up the 8 idle cycles that the link needs before a burst.
-  task automatic send_burst(input int id);
+  // A tail keeps byte_valid high for that many filler words after the last packet.
+  task automatic send_burst(input int id, input int tail = 0);
     int lead;
     wait_bus_empty();
     if (bus_mem[bus_cursor][39:32] != BUS_START || bus_mem[bus_cursor][31:0] != id) begin
@@ -221,6 +224,7 @@ module alfonsino_tb;
     end
     if (bus_mem[bus_cursor][39:32] != BUS_END) fail($sformatf("burst %0d has no end mark", id));
     bus_cursor++;
+    repeat (tail) push_cycle(1'b1, 1'b1, TAIL_WORD);
     repeat (8) push_cycle(1'b0, 1'b0, 32'd0);
     wait_bus_empty();
   endtask
@@ -976,11 +980,24 @@ module alfonsino_tb;
     for (int id = 33; id < 33 + SATURATION_BURSTS; id++) send_burst(id);
     check_status(status);
 
-    // DCS soft reset mid-slice, then the first burst that the interface allows
-    send_burst(33 + SATURATION_BURSTS);
-    idle_bus(50 - 8);
-    after_reset = 1'b1;
-    send_burst(34 + SATURATION_BURSTS);
+    // DCS soft reset mid-slice with the host still sending, then the first burst that the
+    // interface allows, 1 us after the soft reset. The link must drop the tail uncounted. A TAP
+    // scan starts with the soft reset, and the MBIST status must come through it unchanged.
+    fork
+      begin
+        send_burst(33 + SATURATION_BURSTS, SOFT_TAIL);
+        idle_bus(50 - 8 - SOFT_TAIL);
+        after_reset = 1'b1;
+        send_burst(34 + SATURATION_BURSTS);
+      end
+      begin
+        wait (bus_level > SOFT_TAIL + 8);
+        wait (bus_level <= SOFT_TAIL + 8);
+        read_mbist(mbist);
+        if (mbist !== {1'b0, 1'b1, 1'b1, 2'b00, 11'd0})
+          fail($sformatf("MBIST status %h after a soft reset, expected it kept at done and pass", mbist));
+      end
+    join
     check_screen();
     check_status(status);
     send_burst(35 + SATURATION_BURSTS);
@@ -997,10 +1014,19 @@ module alfonsino_tb;
     $display("MBIST status %h after a run with test_mode raised", mbist);
     if (!mbist[14]) fail("MBIST with test_mode raised never done");
 
-    // a clean run, which must end within 1% of its 128,000 core cycles
+    // a clean run, which must end within 1% of its 128,000 core cycles. jtag_trst_n comes
+    // in the middle of it, and the first TCK cycle after it leads to a status read.
     start_mbist();
     started = $realtime;
-    #(MBIST_CYCLES * 0.99 * core_period);
+    #20000.0;
+    jtag_trst_n = 1'b0;
+    #(TCK_PERIOD * 3);
+    jtag_trst_n = 1'b1;
+    tck_move(1'b0);
+    read_mbist(mbist);
+    if (mbist !== {1'b1, 15'd0})
+      fail($sformatf("MBIST status %h after jtag_trst_n, expected running with no fail bit", mbist));
+    #(MBIST_CYCLES * 0.99 * core_period - ($realtime - started));
     read_mbist(mbist);
     if (mbist[14] || !mbist[15])
       fail($sformatf("MBIST status %h after %0d core cycles, expected running", mbist, $rtoi(MBIST_CYCLES * 0.99)));
