@@ -60,10 +60,10 @@ First review
      - serious
      - Soft reset crosses on its own toggle handshake. Both sides clear, and
        the link waits for the core before it takes the bus again.
-     - mbist_jtag run (soft reset after 8 lines of a slice, then a burst at
-       the earliest time that the interface allows); link unit bench (soft
-       case); rate-buffer unit bench (soft clear with a publication in
-       flight); protocol model
+     - mbist_jtag run (soft reset after 8 lines of a slice with the host
+       sending on after it, then a burst at the earliest time that the
+       interface allows); link unit bench (soft case); rate-buffer unit bench
+       (soft clear with a publication in flight); protocol model
    * - DR-5
      - A packet cut after 100 bytes leaves decoder 0 with 25 words of the line
        and decoder 1 120 bytes out of step until reset.
