@@ -108,11 +108,25 @@ module mbist_chip_tb;
     end
   endtask
 
+  // IDLE CLOCK
+  // The MBIST engine's clock gate must hold its clock still while the engine is
+  // idle in functional mode: from reset until the start, and after the run.
+  logic idle_window;
+  int   idle_edges;
+
+  always @(posedge dut.u_core.u_mbist.bist_clk) begin
+    if (idle_window) begin
+      idle_edges <= idle_edges + 1;
+    end
+  end
+
   logic [31:0] value;
   int          polls;
 
   initial begin
     errors = 0;
+    idle_window = 1'b0;
+    idle_edges = 0;
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
@@ -124,6 +138,7 @@ module mbist_chip_tb;
     trst_n = 1'b1;
     rst_n = 1'b1;
     step(1'b0);
+    idle_window = 1'b1;
 
     shift_dr(32, '0, value);
     check("idcode", value, 32'h1A1F_0001);
@@ -135,6 +150,7 @@ module mbist_chip_tb;
 
     // START AND POLL EVERY 50 US
     shift_ir(4'b1000);
+    idle_window = 1'b0;
     shift_dr(1, 32'd1, value);
     shift_ir(4'b1001);
     polls = 0;
@@ -145,6 +161,11 @@ module mbist_chip_tb;
     end while (value[14] !== 1'b1 && polls < POLL_LIMIT);
     $display("mbist finished after %0d polls at %0t", polls, $time);
     check("mbist status at the end", value, 32'h6000);
+
+    idle_window = 1'b1;
+    repeat (1000) @(posedge core_clk);
+    idle_window = 1'b0;
+    check("mbist clock edges while idle", 32'(idle_edges), 32'd0);
 
     if (errors != 0) begin
       $fatal(1, "mbist_chip_tb: %0d errors", errors);

@@ -23,7 +23,7 @@ UNIT="tests/unit/mbist_tb.sv tests/unit/mbist_stuck_gram.sv tests/unit/mbist_stu
 passed=0
 failed=0
 
-if $VERILATOR --top-module mbist_tb -Mdir $OUT/obj_mbist $UNIT $MODELS > $OUT/build_mbist.log &&
+if $VERILATOR --top-module mbist_tb -Mdir $OUT/obj_mbist $UNIT $MODELS > $OUT/build_mbist.log 2>&1 &&
    $OUT/obj_mbist/Vmbist_tb | tee $OUT/mbist.log | grep -E "PASS|Error|error"; then
   echo "PASS mbist in Verilator"
   passed=$((passed + 1))
@@ -32,7 +32,7 @@ else
   failed=$((failed + 1))
 fi
 
-if $VERILATOR --top-module mbist_chip_tb -Mdir $OUT/obj_chip tests/unit/mbist_chip_tb.sv rtl/*.sv $MODELS > $OUT/build_chip.log &&
+if $VERILATOR --top-module mbist_chip_tb -Mdir $OUT/obj_chip tests/unit/mbist_chip_tb.sv rtl/*.sv $MODELS > $OUT/build_chip.log 2>&1 &&
    $OUT/obj_chip/Vmbist_chip_tb | tee $OUT/chip.log | grep -E "PASS|Error|error"; then
   echo "PASS mbist_chip in Verilator"
   passed=$((passed + 1))

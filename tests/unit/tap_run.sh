@@ -8,7 +8,7 @@ passed=0
 failed=0
 
 if verilator --binary --timing -j 4 -Wall --timescale 1ns/1ps --top-module tap_tb -Mdir $OUT/obj_tap \
-     tests/unit/tap_tb.sv rtl/tap.sv rtl/sync_2ff.sv > $OUT/build_tap.log &&
+     tests/unit/tap_tb.sv rtl/tap.sv rtl/sync_2ff.sv > $OUT/build_tap.log 2>&1 &&
    $OUT/obj_tap/Vtap_tb | tee $OUT/tap.log | grep -E "PASS|Error|error"; then
   echo "PASS tap in Verilator"
   passed=$((passed + 1))
