@@ -62,12 +62,17 @@ xprop: $(CHECKS_NETLIST)
 		--simulator "$(SIMULATE)" --work $(CHECKS_DIR)/xprop
 
 # CURRENT DENSITY
-# CURRENT_RATIO is the burst's power over the workload's, where the burst draws more.
+# CURRENT_RATIO is the burst's power over the workload's, where the burst draws more. The log keeps the
+# worst wire or via of each layer for the power report.
 CURRENT_RATIO ?= 1.0
 CURRENT_DEF   ?= $(CHECKS_RESULTS)/6_final.def
+CURRENT_LOG    = $(CHECKS_DIR)/current_density/current_density.log
 current-density:
+	mkdir -p $(dir $(CURRENT_LOG))
+	set -o pipefail; \
 	$(PYTHON) signoff/current_density.py --lef $(CHECKS_TECH_LEF) --cell-lef $(CHECKS_LEFS) --def $(CURRENT_DEF) \
-		--ratio $(CURRENT_RATIO) --net VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv --net VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv
+		--ratio $(CURRENT_RATIO) --net VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv --net VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv \
+		| tee $(CURRENT_LOG)
 
 # STARTING UTILIZATION
 # As the outline's derivation defines it: the frozen synthesized netlist with its flops as scan twins,

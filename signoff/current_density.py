@@ -399,6 +399,14 @@ def main():
         print(f"{'of limit':>8}  {'mA':>9}  {'limit mA':>9}  net  where")
         for share, net, where, milliamperes, limit in rows[:WORST]:
             print(f"{share:8.1%}  {milliamperes:9.4f}  {limit:9.4f}  {net}  {where}")
+        print(f"worst per layer at {factor:g} times the workload's currents, against {SHARE:.0%} of the LEF limit")
+        print(f"{'layer':9}  {'of limit':>8}  {'mA':>9}  {'limit mA':>9}  net  where")
+        layers = {}
+        for row in rows:
+            layers.setdefault(row[2].split()[0], row)
+        for layer in sorted(layers, key=technology.order.index):
+            share, net, where, milliamperes, limit = layers[layer]
+            print(f"{layer:9}  {share:8.1%}  {milliamperes:9.4f}  {limit:9.4f}  {net}  {where}")
         over = [row for row in rows if row[0] > SHARE]
         if over:
             faults.append(f"{len(over)} wires and vias over {SHARE:.0%} of their limit, the worst at "

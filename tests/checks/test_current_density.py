@@ -24,6 +24,14 @@ def test_grid_within_limits_passes(work):
     assert verdict(output).startswith("current_density PASS")
 
 
+def test_worst_of_each_layer_is_listed(work):
+    status, output = density(CURRENTS)
+    assert status == 0
+    section = output.split("worst per layer")[1].splitlines()[2:6]
+    assert [line.split()[0] for line in section] == ["Metal1", "Metal4", "Via4", "Metal5"]
+    assert "52.1%" in section[0]
+
+
 def test_wire_over_limit_fails(work):
     status, output = density(changed(work, "Metal1,50,10,0.0002", "Metal1,50,10,0.0003"))
     assert status == 1
