@@ -216,7 +216,7 @@ class Picture:
         text.size = size
         self.top.shapes(layer).insert(text)
 
-    def save(self, path, area):
+    def save(self, path, area, width=IMAGE_WIDTH):
         view = lay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
@@ -240,8 +240,8 @@ class Picture:
             node.width = style["width"]
             view.insert_layer(view.end_layers(), node)
         view.max_hier()
-        height = round(IMAGE_WIDTH * area.height() / area.width())
-        view.save_image_with_options(str(path), IMAGE_WIDTH, height, 0, 1, 0, area, False)
+        height = round(width * area.height() / area.width())
+        view.save_image_with_options(str(path), width, height, 0, 1, 0, area, False)
 
 
 def draw_floorplan(picture, design, sizes, path_view=False):

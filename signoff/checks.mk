@@ -32,7 +32,7 @@ CHECKS_SLOW_LIBS = $(PLATFORM_DIR_CHECKS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: checks scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput top-layer test-checks
+.PHONY: checks scan-shift mbist-netlist xprop current-density power-report start-utilization clock-report throughput top-layer test-checks
 
 checks: scan-shift mbist-netlist xprop current-density start-utilization clock-report throughput top-layer
 
@@ -73,6 +73,14 @@ current-density:
 	$(PYTHON) signoff/current_density.py --lef $(CHECKS_TECH_LEF) --cell-lef $(CHECKS_LEFS) --def $(CURRENT_DEF) \
 		--ratio $(CURRENT_RATIO) --net VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv --net VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv \
 		| tee $(CURRENT_LOG)
+
+# POWER REPORT
+# Power by kind, static drop per rail with its maps, and the current-density check's worst figure per
+# layer, all from a whole sign-off run. Run current-density on the same run first.
+POWER_DIR ?= build/power
+power-report:
+	$(PYTHON) signoff/power_report.py --signoff $(SIGNOFF_OUT) --current-density $(CURRENT_LOG) \
+		--limits signoff/alfonsino.limits.toml --lef $(CHECKS_LEFS) --out $(POWER_DIR)
 
 # STARTING UTILIZATION
 # As the outline's derivation defines it: the frozen synthesized netlist with its flops as scan twins,
