@@ -145,6 +145,278 @@ first rate buffer's logic (6.631 ns). Both pictures come from
    :width: 600
    :alt: worst setup path of each mode at the slow corner
 
+Power integrity
+---------------
+
+The core grid is fed from the ten core supply pads alone, five VDD and five
+VSS, placed as pairs on the west and east edges in their southern halves and
+one pair at the middle of the north edge. The busiest logic lies in the south
+band, so four of the five pairs sit nearest to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Edge
+     - VDD pads (centre, um)
+     - VSS pads (centre, um)
+   * - west
+     - u_pad_vdd_w0 (230, 720), u_pad_vdd_w1 (230, 920)
+     - u_pad_vss_w0 (230, 820), u_pad_vss_w1 (230, 1020)
+   * - east
+     - u_pad_vdd_e0 (4187, 620), u_pad_vdd_e1 (4187, 820)
+     - u_pad_vss_e0 (4187, 720), u_pad_vss_e1 (4187, 920)
+   * - north
+     - u_pad_vdd_n0 (2158, 4187)
+     - u_pad_vss_n0 (2258, 4187)
+
+The grid's layers, as the power grid script builds them (the implementation
+plan, section "Power grid", gives the reasons):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch and extent
+   * - TopMetal1, TopMetal2 ring
+     - around the core
+     - 10 um
+     - 3 um between VDD and VSS, 5 um outside the core rows, joined to
+       every core supply pad
+   * - TopMetal1 straps
+     - north-south
+     - 4 um
+     - 50 um, over the whole core
+   * - TopMetal2 straps
+     - east-west
+     - 5 um
+     - 40 um over the south band (39 straps, from the core's edge up to the
+       lowest bank row at y = 1,960 um), 100 um above it
+   * - Metal5 straps
+     - east-west
+     - 3 um
+     - 40 um over each GRAM bank, joined down to the banks' Metal4 supply
+       pins and up to TopMetal1
+   * - Metal1 rails
+     - east-west
+     - 0.44 um
+     - on every cell row, joined to TopMetal1 by via stacks
+   * - rate buffer vias
+     - stacked
+     - via arrays
+     - from the buffers' Metal4 supply pins up to every TopMetal1 strap that
+       crosses them
+
+Workload
+~~~~~~~~
+
+Power, IR drop and current density all come from the testbench's burst run,
+over its frame write (2,205 to 81,665 ns): 64 line packets of 62 words sent
+back to back at the byte bus's full rate, in which both decoders decode as
+fast as the link lets them. The link's 1.6 Gbit/s cannot keep two decoders
+of 2.04 Gbit/s each busy (the implementation plan, section "Throughput"), so
+no traffic at the pins can draw more. The burst therefore stands in for the
+specification's peak workload, for the reasons in the design review's row
+DR-6. Its power is placed instance by instance where the run puts it, and is
+not a scaled total.
+
+The workload leaves out:
+
+* the pixel outputs. The write falls in the first frame after rst_n, in
+  which scan-out reads its rows at the reset timing and holds its pixel
+  outputs low, so scan-out at a faster panel timing and the output pads'
+  switching are not in the figures.
+* MBIST. It runs one GRAM group at a time so that it stays below the
+  functional peak, but no power figure of an MBIST run is taken.
+* glitch power, because the activity comes from a run without cell delays.
+* the pads' own current, which the IR solution does not carry (88.90 mW of
+  the 90.35 mW is solved).
+
+Power is computed at the typical corner (typ_1p20V_25C).
+
+Results of run 027
+~~~~~~~~~~~~~~~~~~
+
+The figures below come from the sign-off run of commit df97c3f (run 027), and
+from the current-density check run again on its outputs with the per-layer
+listing, as ``make power-report`` writes them into ``build/power/summary.txt``. Power at the burst's activity, in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Kind
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - clock network
+     - 7.135
+     - 9.979
+     - 0.002
+     - 17.116
+   * - SRAMs (11)
+     - 13.410
+     - 0.039
+     - 0.015
+     - 13.464
+   * - pads
+     - 0.183
+     - 1.223
+     - 0.000
+     - 1.406
+   * - sequential cells
+     - 36.880
+     - 2.500
+     - 0.015
+     - 39.396
+   * - combinational cells
+     - 4.873
+     - 14.072
+     - 0.022
+     - 18.967
+   * - total
+     - 62.482
+     - 27.814
+     - 0.054
+     - 90.349
+
+The sign-off power step's own log holds only its count of annotated pins. The
+split by kind is summed from its instance table, with the clock network and
+the sequential cells taken from the groups that its clock step lists, and it
+equals the sign-off figures. The clock network is the cells that drive a
+clock net (buffers, inverters and clock gates), while a flop's clock pin
+counts with the flop. The 90.35 mW lie well under the plan's first estimate
+of about 140 mW, most of all in the SRAMs (13.5 mW against about 88 mW).
+
+Static IR drop, at the workload's power and at 1.25 times it. The second is
+scaled from the first, because static drop in a resistive grid is linear in
+its current. The specification's limit is 2% at 1.25 times the peak power,
+and the sign-off bar (``ir_drop_pct`` in the locked limits) is the same
+limit at 1.0 times, 1.6% or 19.2 mV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 14 14 38
+
+   * - Rail
+     - Drop at 1.0x
+     - % at 1.0x (bar 1.6)
+     - Drop at 1.25x
+     - % at 1.25x (limit 2.0)
+     - Worst node
+   * - VDD
+     - 6.55 mV
+     - 0.545
+     - 8.18 mV
+     - 0.682
+     - clkbuf_17_65__f__3095_ at (2617, 2514) um, in the corridor east of
+       bank u_gram_g[0].u_bank_c[1], among u_gram_g[1].u_arb's cells
+   * - VSS
+     - 5.18 mV
+     - 0.432
+     - 6.48 mV
+     - 0.540
+     - u_gram_g[1].u_arb, a cell at (2888, 1845) um in the bank strip under
+       bank u_gram_g[0].u_bank_c[2], 115 um below it
+
+Current density at 1.25 times the workload's currents, the worst wire or via
+of each layer over both rails, as a share of the technology LEF's DC limit.
+The limit is 70%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Layer
+     - Worst
+     - Margin
+     - Where
+   * - Metal1
+     - 29.3%
+     - 40.7%
+     - VDD rail, 0.44 um, where it ends in the east ring at y = 488 um
+   * - Via1 to Via4
+     - 2.5%
+     - 67.5%
+     - VDD, one 10-cut stack at (395, 805) um
+   * - Metal2, Metal3
+     - 2.2%, 0.5%
+     - 67.8%, 69.5%
+     - VDD, beside the Metal1 rail above
+   * - Metal4
+     - 2.8%
+     - 67.2%
+     - VSS, 4.42 um on rate buffer 0's supply pin at (469, 1200) um
+   * - Metal5
+     - 2.9%
+     - 67.1%
+     - VDD, 3 um bank strap at (795, 1988) um
+   * - TopVia1
+     - 1.8%
+     - 68.2%
+     - VDD, 4 cuts at (395, 805) um
+   * - TopMetal1
+     - 39.6%
+     - 30.4%
+     - VDD, 2 um wide at (4128 to 4134, 863) um, beside the east pad
+       u_pad_vdd_e1, outside the core ring. The same piece at the west pad
+       u_pad_vdd_w1, at (289 to 295, 963) um, takes 36.3%
+   * - TopVia2
+     - 4.9%
+     - 65.1%
+     - VDD, 10 cuts at (337, 753) um, in the ring by the west pads
+   * - TopMetal2
+     - 6.2%
+     - 63.8%
+     - VDD, 5 um strap end at (387 to 395, 753) um
+
+The maps show the worst node of each 22 um tile at the workload's power, on
+one colour scale for both rails. The black bars are the rail's pads.
+
+.. figure:: figures/ir_vdd.png
+   :width: 500
+   :alt: VDD static drop map
+
+   VDD static drop of run 027 (commit df97c3f) at the burst's power,
+   generated by ``make power-report``.
+
+.. figure:: figures/ir_vss.png
+   :width: 500
+   :alt: VSS static drop map
+
+   VSS static drop of run 027 (commit df97c3f) at the burst's power,
+   generated by ``make power-report``.
+
+Margins
+~~~~~~~
+
+The grid holds every limit with room:
+
+* The worst drop, on VDD, is 0.68% at 1.25 times the power against the
+  specification's 2%, and 0.55% at 1.0 times against the sign-off bar of
+  1.6%. The burst's power could grow about 2.9 times before either is
+  reached.
+* The drop peaks in the middle of the bank field, not in the south band. The
+  band has the denser TopMetal2 straps and lies next to four of the five pad
+  pairs, while the field is fed over the 100 um TopMetal2 pitch and the
+  single north pair.
+* The worst current density is 39.6% of the LEF limit against 70%, on the
+  short TopMetal1 pieces at the east and west VDD pads (39.6% and 36.3%).
+  Every other wire and via stays at or under 29.3%, the figure of the Metal1
+  rails where they end in the east ring. The currents could grow about 1.8
+  times before the limit is reached.
+
+``make current-density`` writes the per-layer figures into
+``build/checks/current_density/current_density.log`` (about 70 s and 1.1 GB
+on run 027), and ``make power-report`` then reads it with the sign-off run's
+outputs (about 15 s). Both read ``build/signoff/alfonsino`` unless
+``SIGNOFF_OUT`` names another run, and the report stops with an error when a
+file or a section that it reads is missing.
+
 Hand-off views
 --------------
 
