@@ -417,6 +417,96 @@ outputs (about 15 s). Both read ``build/signoff/alfonsino`` unless
 ``SIGNOFF_OUT`` names another run, and the report stops with an error when a
 file or a section that it reads is missing.
 
+Test
+----
+
+Production test uses the eight scan chains and the memory BIST. The chains
+hold every register of the core_clk and byte_clk domains except the TAP's.
+For shift, test_mode and scan_en are held high, and core_clk and byte_clk run at
+up to 20 MHz. For capture, scan_en falls while test_mode stays high, so the reset
+synchronizers stay bypassed, every clock gate stays on and every SRAM stays
+deselected. In the application both pins are tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 14 10 42
+
+   * - Chain
+     - Clock
+     - Scan input
+     - Scan output
+     - Flops
+     - First and last register
+   * - 0
+     - core_clk
+     - scan_in[0]
+     - scan_out[0]
+     - 2,840
+     - u_core.u_scanout.h_last_q[8], u_core.u_dec[0].u_decoder.u_recon.hist_q[691]
+   * - 1
+     - core_clk
+     - scan_in[1]
+     - scan_out[1]
+     - 2,841
+     - u_core.u_dec[0].u_decoder.u_lineprev.win[13], u_core.u_dec[0].u_decoder.u_recon.hist_q[766]
+   * - 2
+     - core_clk
+     - scan_in[2]
+     - scan_out[2]
+     - 2,840
+     - u_core.u_dec[0].u_decoder.r_vy_q[0], u_core.u_dec[0].u_decoder.u_recon.hist_q[695]
+   * - 3
+     - core_clk
+     - scan_in[3]
+     - scan_out[3]
+     - 2,841
+     - u_core.u_dec[0].u_decoder.u_pred.r_hi[52], u_core.u_dec[0].u_decoder.u_recon.hist_q[699]
+   * - 4
+     - core_clk
+     - scan_in[4]
+     - scan_out[4]
+     - 2,840
+     - u_core.u_dec[1].u_decoder.u_recon.hist_q[260], u_core.u_gram_g[2].u_collar_c[1].capture_q[39]
+   * - 5
+     - core_clk
+     - scan_in[5]
+     - scan_out[5]
+     - 2,841
+     - u_core.u_dec[1].u_decoder.u_bpsearch.total_q[27], u_core.u_gram_g[2].u_collar_c[1].capture_q[52]
+   * - 6
+     - core_clk
+     - scan_in[6]
+     - scan_out[6]
+     - 2,840
+     - u_core.u_merge[1].u_merger.g_entry[1].entry_q[300], u_core.u_gram_g[2].u_arb.capture_q[123]
+   * - 7
+     - byte_clk
+     - scan_in[7]
+     - scan_out[7]
+     - 1,313
+     - u_core.u_link.fall_data_q[15], u_core.u_cmdfifo.mem[3][23]
+
+The 17 registers that take the byte bus on byte_clk's falling edge stand at the
+start of chain 7, ahead of its rising-edge registers, so that every register
+of the chain adds one shift cycle. The
+table is the scan chain view of ``make views`` (see Hand-off views), traced
+in the final netlist.
+
+Memory BIST runs from the TAP (IDCODE 0x1A1F0001) with test_mode low and
+core_clk at its functional 85 MHz:
+
+1. Reset the TAP (jtag_trst_n low, or five TCK cycles with TMS high).
+2. Load IR 1000 (MBIST_CTRL) and shift a 1 through Update-DR. The run starts.
+3. Load IR 1001 (MBIST_STATUS) and poll its 16 bits. 0x8000 means running.
+4. The run ends after 128,000 core_clk cycles, 1.5 ms at 85 MHz: three GRAM
+   passes of 40,960 cycles (one group of three banks each, March C- with a
+   solid and a checkerboard background) and one rate-buffer pass of 5,120.
+   MBIST_STATUS then reads 0x6000 (done and pass). Any of bits 10 to 0 set
+   names a failing macro (bit 3g + c for GRAM group g, bank c, and 9 + k for
+   rate buffer k), and pass stays low.
+5. Send the configuration, a PPS and a full frame before the display is turned
+   on again, because the GRAM holds the march pattern.
+
 Hand-off views
 --------------
 
