@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 028,2026-12-21,df97c3f,decks alone on run 027's build (LVS passes; the deck finds 109 density markers),,,,,,
 029,2026-12-22,5785906,decks alone on run 027's layout with the fill moved onto the 5 nm grid (DRC: 0 markers counted; LVS passes),,,,,0,
 030,2026-12-22,b99aae1,6_final (clock report: trees without early branches; GRAM capture skew reported),,,,,,
+032,2026-12-22,0dfd3cb,hand-off views of run 031's layout (make views: every view read back; models within 6 ps of flat timing but at rst_n and the pixel outputs),,,,,,
