@@ -182,10 +182,24 @@ banks' read-capture registers are clocked -0.024 to +0.335 ns after their banks 
 A CI trial of commit 0dfd3cb on a clean clone with an empty HOME passed every step (7 passed,
 0 failed) in 30 minutes.
 
+Decks
+-----
+
+The decks then ran alone on the run's GDS (``signoff run signoff/alfonsino.toml --only drc,lvs -j 8``,
+from 06:24 to 09:19, lowest free memory about 3 GB)::
+
+   PASS  lvs          25 of 25 items passed, 8547 s
+   PASS  drc          3 of 3 items passed, 10474 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+         note: not counted: 845 markers inside black boxes, where a bond pad meets its I/O cell
+
+The DRC tables found only the 845 Pad.fR markers, and the density deck none (Activ 36.07%, Metal2
+40.92% of the die).
+
 Not run
 -------
 
-* The rtl and routing checks and the goals on this layout. They need the sign-off command's
-  memory alone, and the decks do too.
+* The rtl and routing checks and the goals on this layout. A whole run needs more memory than the
+  machine's 47 GB at 12 cores once its decks start, and the decks alone took until 09:19.
 * ``make pictures`` and ``make power-report`` read the whole run's report, which was not written,
   and stopped as they should. The pictures and the power-integrity figures stay those of run 027.

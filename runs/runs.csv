@@ -26,4 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 029,2026-12-22,5785906,decks alone on run 027's layout with the fill moved onto the 5 nm grid (DRC: 0 markers counted; LVS passes),,,,,0,
 030,2026-12-22,b99aae1,6_final (clock report: trees without early branches; GRAM capture skew reported),,,,,,
 032,2026-12-22,0dfd3cb,hand-off views of run 031's layout (make views: every view read back; models within 6 ps of flat timing but at rst_n and the pixel outputs),,,,,,
-031,2026-12-22,0dfd3cb,6_final (clean rebuild with make signoff; the sign-off run ran out of memory at the decks; every check that ended passed),0.075,0.000,0.067,,,
+031,2026-12-22,0dfd3cb,6_final (clean rebuild with make signoff; the sign-off run ran out of memory at the decks; every check that ended passed),0.075,0.000,0.067,,0,
