@@ -128,14 +128,14 @@ and Activ fill 1.1 um from every cell's outline. The chip's
 sign-off state, the density rules included, is in the project overview
 (Alfonsino-DDIC, section "Status").
 
-The routed layout of run 027 is shown below with its signal wiring on Metal3
-to Metal5. The second picture draws the worst setup path of each mode at the
-slow corner over the south-west of the core, from the sign-off timing reports
-of the same run. In the func and bist modes it runs from the byte_data[9] pad
-to its rising-edge capture register at the west end of the link's rows, about
-1.2 mm west of the pad (0.184 ns). In the shift mode it stays inside the
-first rate buffer's logic (6.631 ns). Both pictures come from
-``make pictures``.
+The routed layout of run 034 (commit b9f5209) is shown below with its signal
+wiring on Metal3 to Metal5. The second picture draws the worst setup path of
+each mode at the slow corner over the south-west of the core, from the
+sign-off timing reports of the same run, with the launch clock's pins from
+the core_clk pad on. In the func and bist modes it ends inside decoder 1,
+from its variable-length decoder's state register to a rate-control register
+(0.075 ns). In the shift mode it stays inside the first rate buffer's logic
+(6.620 ns). Both pictures come from ``make pictures``.
 
 .. image:: figures/routed.png
    :width: 600
@@ -233,16 +233,17 @@ The workload leaves out:
   functional peak, but no power figure of an MBIST run is taken.
 * glitch power, because the activity comes from a run without cell delays.
 * the pads' own current, which the IR solution does not carry (88.90 mW of
-  the 90.35 mW is solved).
+  the 90.34 mW is solved).
 
 Power is computed at the typical corner (typ_1p20V_25C).
 
-Results of run 027
+Results of run 034
 ~~~~~~~~~~~~~~~~~~
 
-The figures below come from the sign-off run of commit df97c3f (run 027), and
-from the current-density check run again on its outputs with the per-layer
-listing, as ``make power-report`` writes them into ``build/power/summary.txt``. Power at the burst's activity, in mW:
+The figures below come from the closing sign-off run of commit b9f5209 (run
+034) and the current-density check that ``make signoff`` runs after it, as
+``make power-report`` writes them into ``build/power/summary.txt``. Power at
+the burst's activity, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -255,48 +256,49 @@ listing, as ``make power-report`` writes them into ``build/power/summary.txt``. 
      - Total
    * - clock network
      - 7.135
-     - 9.979
+     - 9.958
      - 0.002
-     - 17.116
+     - 17.096
    * - SRAMs (11)
      - 13.410
-     - 0.039
+     - 0.040
      - 0.015
-     - 13.464
+     - 13.465
    * - pads
      - 0.183
-     - 1.223
+     - 1.225
      - 0.000
-     - 1.406
+     - 1.408
    * - sequential cells
-     - 36.880
-     - 2.500
+     - 36.881
+     - 2.508
      - 0.015
-     - 39.396
+     - 39.403
    * - combinational cells
-     - 4.873
-     - 14.072
+     - 4.872
+     - 14.070
      - 0.022
-     - 18.967
+     - 18.964
    * - total
-     - 62.482
-     - 27.814
-     - 0.054
-     - 90.349
+     - 62.481
+     - 27.802
+     - 0.053
+     - 90.337
 
 The sign-off power step's own log holds only its count of annotated pins. The
 split by kind is summed from its instance table, with the clock network and
 the sequential cells taken from the groups that its clock step lists, and it
 equals the sign-off figures. The clock network is the cells that drive a
 clock net (buffers, inverters and clock gates), while a flop's clock pin
-counts with the flop. The 90.35 mW lie well under the plan's first estimate
+counts with the flop. The 90.34 mW lie well under the plan's first estimate
 of about 140 mW, most of all in the SRAMs (13.5 mW against about 88 mW).
 
 Static IR drop, at the workload's power and at 1.25 times it. The second is
 scaled from the first, because static drop in a resistive grid is linear in
 its current. The specification's limit is 2% at 1.25 times the peak power,
 and the sign-off bar (``ir_drop_pct`` in the locked limits) is the same
-limit at 1.0 times, 1.6% or 19.2 mV:
+limit at 1.0 times, 1.6% or 19.2 mV. The drop analysis solves 88.90 mW, the
+total without the pads' own power:
 
 .. list-table::
    :header-rows: 1
@@ -310,11 +312,11 @@ limit at 1.0 times, 1.6% or 19.2 mV:
      - Worst node
    * - VDD
      - 6.55 mV
-     - 0.545
-     - 8.18 mV
-     - 0.682
-     - clkbuf_17_65__f__3095_ at (2617, 2514) um, in the corridor east of
-       bank u_gram_g[0].u_bank_c[1], among u_gram_g[1].u_arb's cells
+     - 0.546
+     - 8.19 mV
+     - 0.683
+     - a top-level cell at (2615, 3315) um among u_gram_g[2].u_arb's cells,
+       14 um from bank u_gram_g[1].u_bank_c[1]
    * - VSS
      - 5.18 mV
      - 0.432
@@ -336,16 +338,16 @@ The limit is 70%:
      - Margin
      - Where
    * - Metal1
-     - 29.3%
-     - 40.7%
-     - VDD rail, 0.44 um, where it ends in the east ring at y = 488 um
+     - 32.8%
+     - 37.2%
+     - VDD rail, 0.44 um, where it ends in the east ring at y = 472.5 um
    * - Via1 to Via4
      - 2.5%
      - 67.5%
      - VDD, one 10-cut stack at (395, 805) um
    * - Metal2, Metal3
-     - 2.2%, 0.5%
-     - 67.8%, 69.5%
+     - 2.4%, 0.5%
+     - 67.6%, 69.5%
      - VDD, beside the Metal1 rail above
    * - Metal4
      - 2.8%
@@ -381,14 +383,14 @@ one colour scale for both rails. The black bars are the rail's pads.
    :width: 500
    :alt: VDD static drop map
 
-   VDD static drop of run 027 (commit df97c3f) at the burst's power,
+   VDD static drop of run 034 (commit b9f5209) at the burst's power,
    generated by ``make power-report``.
 
 .. figure:: figures/ir_vss.png
    :width: 500
    :alt: VSS static drop map
 
-   VSS static drop of run 027 (commit df97c3f) at the burst's power,
+   VSS static drop of run 034 (commit b9f5209) at the burst's power,
    generated by ``make power-report``.
 
 Margins
@@ -406,13 +408,13 @@ The grid holds every limit with room:
   single north pair.
 * The worst current density is 39.6% of the LEF limit against 70%, on the
   short TopMetal1 pieces at the east and west VDD pads (39.6% and 36.3%).
-  Every other wire and via stays at or under 29.3%, the figure of the Metal1
+  Every other wire and via stays at or under 32.8%, the figure of the Metal1
   rails where they end in the east ring. The currents could grow about 1.8
   times before the limit is reached.
 
 ``make current-density`` writes the per-layer figures into
 ``build/checks/current_density/current_density.log`` (about 70 s and 1.1 GB
-on run 027), and ``make power-report`` then reads it with the sign-off run's
+on run 027's layout), and ``make power-report`` then reads it with the sign-off run's
 outputs (about 15 s). Both read ``build/signoff/alfonsino`` unless
 ``SIGNOFF_OUT`` names another run, and the report stops with an error when a
 file or a section that it reads is missing.
