@@ -526,42 +526,61 @@ fast_1p32V_m40C, each written in a timing session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 14 24 30 32
 
    * - View
      - Files
+     - Written by (step, corner)
      - Read back
    * - GDS
      - ``alfonsino.gds``
+     - the final stream (fill merged, seal ring), copied; no corner
      - KLayout: one top cell, the die's outline, and TopMetal2 at the
        centre of every bond pad in the pinout
    * - Abstract
      - ``alfonsino.lef``
+     - the layout tool's abstract writer on the final database; no corner
      - the layout tool: the die's outline, 64 pins (60 signals, VDD, VSS,
        IOVDD and IOVSS) with one TopMetal2 shape on each of the 74 bond pads,
        and obstructions on Metal1 to TopMetal2
    * - Netlists
      - ``alfonsino.v``, ``alfonsino_pg.v``
+     - the layout tool's netlist writer on the final database, the second
+       with supply pins; no corner
      - the layout tool, linked to the cells' LEF; in the second every supply
        pin must be connected
    * - Parasitics
      - ``alfonsino_<corner>.spef``
+     - extraction of the final database with the kit's rules, one session
+       for each of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
      - the timer, with the netlist, for flat timing
    * - Timing models
      - ``alfonsino_<corner>.lib``
-     - the timer, as one cell under the func constraints
+     - the timer's model writer in the same session as that corner's SPEF,
+       func mode, no driving cell on the clock ports
+     - the timer, as one cell under the func constraints, compared port by
+       port with flat timing
    * - Constraints
      - ``alfonsino_<mode>.sdc`` for func, shift and bist
+     - the timer's SDC writer after reading the design's constraints in that
+       mode, at slow_1p08V_125C
      - the timer, which must give the same worst and total slacks, and the
        same worst slack through every port, as from the source constraints
    * - Scan chains
      - ``alfonsino_scan_chains.csv``
+     - the chain tracer on the final netlist; no corner
      - traced from each scan_in pad to its scan_out pad through the scan
        flops: clock, length, first and last register
    * - Pinout
      - ``alfonsino_pinout.csv``
+     - the pinout script on the final DEF, with the I/O cells' typical
+       Liberty for the input pads' load
      - compared with the pinout note; ``make pinout-check`` fails when they
        differ, and ``make pinout-doc`` writes the note again
+
+Release 1.0 (commit b9f5209) built these views with ``make views`` in the
+build of its closing run, run 034, and each read back as in run 032; the
+release record (run 035) lists them.
 
 Notes on the views:
 
