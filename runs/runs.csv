@@ -29,3 +29,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031,2026-12-22,0dfd3cb,6_final (clean rebuild with make signoff; the sign-off run ran out of memory at the decks; every check that ended passed),0.075,0.000,0.067,,0,
 033,2026-12-22,e4fff43,6_final (clean rebuild; whole sign-off run stopped at hand-in in the decks; every check that ended passed but the listed routing top-layer item; rtl passes),,,,,,
 034,2026-12-22,b9f5209,6_final (clean rebuild with make signoff; SIGNOFF OPEN with only the listed routing top-layer tool row open; own checks pass),0.075,0.000,0.067,,0,
+035,2026-12-22,b9f5209,release 1.0 (signoff run --release on run 034's build: SIGNOFF FAIL on the listed routing top-layer tool row alone; make views read back every view),0.075,0.000,0.067,,0,
