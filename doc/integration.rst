@@ -509,10 +509,11 @@ core_clk at its functional 85 MHz:
 5. Send the configuration, a PPS and a full frame before the display is turned
    on again, because the GRAM holds the march pattern.
 
-On the final netlist of run 031 (commit 0dfd3cb), all eight chains shift a
-pattern from scan_in to scan_out with the lengths above (21,196 flops), and the
-testbench's mbist_jtag run passes: MBIST_STATUS reads 0x6000 at the end, and the
-run ends within 1% of 128,000 cycles. Both are the project's own checks (scan
+On the final netlist of run 034 (commit b9f5209, release 1.0), as on that of
+run 031, all eight chains shift a pattern from scan_in to scan_out with the
+lengths above (21,196 flops), and the testbench's mbist_jtag run passes:
+MBIST_STATUS reads 0x6000 at the end, and MBIST is done within 128,707 core
+cycles, within 1% of 128,000. Both are the project's own checks (scan
 shift and netlist MBIST).
 
 Hand-off views
