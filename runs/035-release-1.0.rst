@@ -107,12 +107,28 @@ The timing models differ from flat timing by at most 6 ps through the byte-bus a
 every corner; at rst_n (setup up to 1.387 ns optimistic) and the pixel outputs (up to 0.255 ns
 pessimistic) they differ for the reasons that run 032 gives and that the integration notes list.
 
-SHA-256 of three views of this build, to identify the files handed over (not shown to repeat
-across builds)::
+SHA-256 of three views of this build, to identify the files handed over. The LEF and netlist
+hashes repeat in the rebuild below; the GDS hash does not, because the stream carries its write
+dates::
 
    f6188ead5d940f0ff15bc687dd93a4cfa9ec9409754f05edec10ebd161664dd0  alfonsino.gds (395,048,360 bytes)
    a74c7212d592dd54c624311423b0686bbea631afbb3193fb2cdb12431c255c35  alfonsino.lef
    e1008961b855492ea76064f92564e16e54df8ce14ddd29d5cbf2d789b37d0fdd  alfonsino.v
+
+Rebuild of the documentation head
+---------------------------------
+
+To show that the commits after b9f5209 build the same views, a clean checkout of commit 8af5823
+(the last commit of run 034's and this record's documents) ran ``make final`` and ``make views``
+from 21:31 to 21:53 (exit 0). Against the release build:
+
+* the LEF abstract, both netlists, the three Liberty models, the scan-chain table and the
+  model-against-flat report are byte for byte equal, and the pinout check passes again;
+* the flat-timing and constraint read-back figures are the same;
+* the two GDS files differ in 2,754 bytes, the first in the library header's date record, and
+  KLayout's layout comparison (``LayoutDiff``) finds the two layouts equal.
+
+No sign-off run was made on that rebuild.
 
 Not done
 --------
