@@ -10,11 +10,12 @@ Command                                                Time            Result
 ``make signoff SIGNOFF_FLAGS="-j 12 --record"``        17:39 to 20:17  SIGNOFF OPEN, own checks pass
                                                                        (run 034)
 ``make views``                                         18:00 to 18:03  exit 0, every view read back
-``signoff run signoff/alfonsino.toml --release -j 10   19:15 to 21:20  SIGNOFF FAIL on the one
---out build/signoff/release``                                          open item
+release run (below)                                    19:15 to 21:20  SIGNOFF FAIL on the one
+                                                                       open item
 =====================================================  ==============  =============================
 
-The release run ran beside run 034's decks, so that both ended within the session. With the
+The release run was ``signoff run signoff/alfonsino.toml --release -j 10 --out
+build/signoff/release``. It ran beside run 034's decks, which saved about two hours. With the
 release bars, an item on the pending list fails instead of standing open, so the one ``tool:`` row
 of run 034 makes this verdict::
 
