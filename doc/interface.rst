@@ -252,7 +252,8 @@ ignored. A burst must end at the end of a packet, and byte_valid falling inside
 a packet truncates it.
 
 byte_clk runs freely for at least 8 cycles with byte_valid low before the first
-word of every burst and after its last word. Outside those cycles it may stop.
+word of every burst and after its last word. Outside those cycles it may stop,
+at either level.
 Two bursts must be separated by at least 8 such cycles. Within the 8 cycles
 after a burst every packet of the burst has taken effect: its words are
 readable by the decoders, its commands are queued for the core and its errors
@@ -314,7 +315,8 @@ length, ignored and counted as a protocol error, and its CRC is not checked.
 
 An unknown data type whose low nibble is 0x9 to 0xE is parsed as a long packet
 (its payload and CRC are skipped and the CRC checked), and any other unknown
-data type as a short packet.
+data type as a short packet. A long packet of an unknown data type whose CRC
+fails is counted as a CRC error, and the rest of the burst is ignored.
 
 DCS commands and registers
 --------------------------
@@ -392,7 +394,8 @@ A command may arrive in a short packet (0x05 or 0x15) or in a DCS long write
 is taken only with exactly the parameter count listed (memory writes aside).
 Any other count, and any command not listed, is ignored and counted as a
 protocol error. A command in a long packet takes effect only after the packet's
-CRC has passed, and a command whose CRC fails never takes effect.
+CRC has passed, and a command whose CRC fails never takes effect. Data 1 of a
+0x05 packet is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -432,12 +435,12 @@ CRC has passed, and a command whose CRC fails never takes effect.
      - 0xB1
      - 8 each
      - 4, 4, 8
-     - 1 to 255
+     - 0 to 255
    * - v_fp, v_sync, v_bp
      - 0xB2
      - 8 each
      - 2, 2, 4
-     - 1 to 255
+     - 0 to 255
    * - SC, EC
      - 0x2A
      - 16 each
@@ -474,7 +477,7 @@ packets of 16 lines carry a whole slice.
 0x2C opens a write sequence and writes line SP. Each 0x3C of the open sequence
 writes the line after the previous one. A write past EP is dropped and counted
 as a window error. A 0x3C without an open sequence is discarded without being
-counted.
+counted, whatever the compression mode.
 
 The window is made of the last accepted SC, EC, SP and EP.
 
@@ -486,7 +489,8 @@ window error. The stored values are kept, but every write_memory_start is
 dropped and counted as a window error until a valid command of the same kind
 arrives. A window command, valid or not, also closes the write sequence. Memory writes
 while compression is off, and memory writes of the wrong length, are dropped
-and counted as protocol errors.
+and counted as protocol errors. A memory write that breaks a window rule is
+counted as a window error, whatever else it breaks.
 
 A slice is identified by its column k (0 or 1) and its slice row (line / 16,
 0 to 11). When the first line of a slice row passes its CRC, the link queues one
@@ -509,9 +513,11 @@ affected.
   both slice marks of its rate buffer in use (a rate buffer tracks at most two
   abandoned slices that its decoder has not yet reached)
 * any memory-write packet that is dropped (past EP, bad window, wrong length,
-  compression off), and any 0x2C while slices are unfinished, before it opens
-  the new sequence
+  compression off)
 * a window command while slices are unfinished
+
+A 0x2C while slices are unfinished abandons them and then opens its sequence.
+It is not counted.
 
 After an uncorrectable header, a CRC error, a truncation or an overflow the
 link also ignores the rest of the burst, until byte_valid falls. These ignored
@@ -554,7 +560,7 @@ and cleared by rst_n, the soft reset and the end of MBIST.
      - rejected window commands, the first memory write past EP, a
        write_memory_start under a rejected window
    * - overflow
-     - words lost to a full rate buffer, entries lost to a full command FIFO
+     - packets dropped because a rate buffer or the command FIFO was full
    * - protocol
      - every other ignored packet, and cycles whose two byte_valid samples
        differ
@@ -667,10 +673,11 @@ Decoders
 There are two decoders, one for each slice column. Each takes one three-pixel
 group per core_clk cycle, 640 groups for a 120 x 16 slice. A slice keeps its
 decoder busy for at most 760 cycles. The count starts when the decoder takes
-the slice descriptor and ends when the merger has taken its last group and all
-480 words of the slice have been read. It leaves out the cycles in which the
-decoder waits for rate-buffer data. GRAM stalls and the slice start are
-counted, and an abandoned slice is not.
+the slice descriptor and ends when the merger has taken the slice's last group
+(the words that the slice leaves unused are then skipped, not waited for). It
+leaves out the cycles in which the decoder waits for rate-buffer data. GRAM
+stalls and the slice start are counted, and a slice abandoned before the merger
+has taken its last group is not counted.
 
 Each decoder keeps the largest count in a 12-bit slice_cycles field (saturating
 at 4095), read through the TAP STATUS register and cleared by rst_n, the soft
@@ -700,10 +707,10 @@ period.
      - ``pix_data[11:0]``
      - Also valid
    * - rising
-     - R[7:0], G[7:4]
+     - R[7:0] on [11:4], G[7:4] on [3:0]
      - ``pix_hsync``, ``pix_vsync``, ``pix_de``
    * - falling
-     - G[3:0], B[7:0]
+     - G[3:0] on [11:8], B[7:0] on [7:0]
      -
 
 Every pixel output is launched by core_clk and changes exactly two core cycles
@@ -741,10 +748,13 @@ high:
 
 * in mode 0, from the start of line L to the end of the frame
 * in mode 1, from the start of line L to the end of the frame, and also during
-  the horizontal blanking (front porch, sync and back porch) of every other line
+  the horizontal blanking (front porch, sync and back porch) of each line
+  before L
 
 te is low otherwise. It changes within one core cycle of the rising pix_clk edge
-of the first pix_clk period that it marks. With the reset values and
+of the first pix_clk period that it marks. te_on, te_mode and tear_scanline act
+from the next pix_clk period after they are written, and te uses sleep_out as
+taken at the first pixel of the frame. With the reset values and
 tear_scanline 0, te in mode 0 is high for the 8 blanking lines of each frame.
 
 Test access port
@@ -789,7 +799,8 @@ Shift-DR, because its pad has no high-impedance state.
 
 STATUS is a snapshot taken in the core domain at Update-IR of STATUS and at
 every Update-DR while STATUS is loaded. The next Capture-DR returns that
-snapshot. Bits shifted in are ignored.
+snapshot. Bits shifted in are ignored. rst_n clears the snapshot, so STATUS
+reads 0 until the first snapshot after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -893,6 +904,11 @@ that row's write granted. The read therefore always returns the value written
 for the current slice, never an older one. The two decoders never write the
 same address.
 
+Every row of a complete slice is in GRAM at most 800 core_clk cycles after its
+sixteenth line has taken effect. The decoder has then started the slice, because
+a rate buffer holds fewer than its 480 words, and it ends within its 760 cycles,
+after which the merger's queue of at most two rows is written.
+
 Scan-out may read a row that a decoder is rewriting. That is allowed, and the
 panel can then show a frame made of old and new rows. The host avoids it by
 writing in step with te.
@@ -920,6 +936,10 @@ commands and soft_reset take none. Within 9 us (760 core cycles) after a memory
 write that starts a slice row, the host must send no more than 20 entries, and a
 PPS therefore never. Entries that do not fit are counted as overflow and the
 packet is dropped.
+
+An entry takes effect at most 5 core_clk cycles after the byte_clk edge that
+writes it into the FIFO, or 1 core_clk cycle after the entry ahead of it, whichever
+is later. A slice descriptor also waits until its decoder is idle.
 
 Window commands and compression mode are applied by the link in packet order as
 well, so they act on the next packet. The order in which the two decoders finish
@@ -966,5 +986,7 @@ No port takes a transfer while the logic behind it is in reset. The byte bus is
 ignored while the byte_clk domain is in reset and until byte_valid has been
 sampled low. A TAP request (MBIST start or STATUS snapshot) made while the core
 domain is in reset is ignored, also after the reset ends, and STATUS reads 0
-during it. After a soft reset the host waits at least 1 us before the next
+during it. A request is made at the falling jtag_tck edge in Update-DR
+(also in Update-IR for the STATUS snapshot), where IEEE 1149.1 updates. After a
+soft reset the host waits at least 1 us before the next
 burst's 8 idle cycles, to leave time for the core side to finish.
