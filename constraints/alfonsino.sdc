@@ -108,6 +108,9 @@ set_output_delay -clock jtag_tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 # Every crossing passes a synchronizer, a Gray pointer or a word held stable behind a toggle, so only the skew
 # between bits is bounded, to less than the fastest period; hold has no meaning between asynchronous clocks.
 # The TAP and the byte_clk domain share no signal.
+# The jtag_tck to core_clk bound also brings a TAP request raised before the core leaves reset to the core's
+# first stage ahead of its first clock edge out of reset, one core period later, where it is taken as the
+# starting level and never served.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks byte_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks byte_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks byte_clk] -to [get_clocks core_clk]

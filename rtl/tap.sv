@@ -140,13 +140,16 @@ module tap (
   end
 
   // UPDATE ACTIONS
-  // The MBIST start is a four-phase request, so that a reset of either side
-  // cannot look like a new start. A start while the previous request is still
-  // acknowledged is dropped.
+  // Requests are raised on the falling edge in Update-DR or Update-IR, where IEEE
+  // 1149.1 updates, so that one made while the core is in reset reaches the core
+  // before its first clock edge out of reset and is taken there as the starting
+  // level. The MBIST start is a four-phase request, so that a reset of either
+  // side cannot look like a new start. A start while the previous request is
+  // still acknowledged is dropped.
   logic start_req_q;
   logic snap_tgl_q;
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       start_req_q <= 1'b0;
       snap_tgl_q  <= 1'b0;

@@ -109,4 +109,4 @@ reason = "command FIFO words are read only below the synchronized Gray write poi
 scheme = "other"
 from = ["u_core.u_cfg.status_snap"]
 to = ["u_core.u_tap.dr_q"]
-reason = "the STATUS snapshot is taken on a synchronized request at Update-IR or Update-DR and held; the TAP captures it at Capture-DR, at least two jtag_tck periods (200 ns) later, when it has long been stable"
+reason = "the STATUS snapshot is taken on a synchronized request raised on the falling jtag_tck edge in Update-IR or Update-DR and held; the TAP captures it at Capture-DR, at least two and a half jtag_tck periods (250 ns) later, when it has long been stable"
