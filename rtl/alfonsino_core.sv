@@ -144,23 +144,27 @@ module alfonsino_core #(
   logic              mbist_done;
   logic              mbist_pass;
   logic [10:0]       mbist_fail;
+  logic              mbist_status_tgl;
+  logic              mbist_status_ack;
   logic              scanout_idle;
 
   // TAP
   tap u_tap (
-    .jtag_tck        (jtag_tck),
-    .jtag_trst_n     (jtag_trst_n),
-    .jtag_tms        (jtag_tms),
-    .jtag_tdi        (jtag_tdi),
-    .jtag_tdo        (jtag_tdo),
-    .mbist_start_req (mbist_start_req),
-    .mbist_start_ack (mbist_start_ack),
-    .mbist_running   (mbist_running),
-    .mbist_done      (mbist_done),
-    .mbist_pass      (mbist_pass),
-    .mbist_fail      (mbist_fail),
-    .snap_req_tgl    (snap_req_tgl),
-    .status_snap     (status_snap)
+    .jtag_tck         (jtag_tck),
+    .jtag_trst_n      (jtag_trst_n),
+    .jtag_tms         (jtag_tms),
+    .jtag_tdi         (jtag_tdi),
+    .jtag_tdo         (jtag_tdo),
+    .mbist_start_req  (mbist_start_req),
+    .mbist_start_ack  (mbist_start_ack),
+    .mbist_running    (mbist_running),
+    .mbist_done       (mbist_done),
+    .mbist_pass       (mbist_pass),
+    .mbist_fail       (mbist_fail),
+    .mbist_status_tgl (mbist_status_tgl),
+    .mbist_status_ack (mbist_status_ack),
+    .snap_req_tgl     (snap_req_tgl),
+    .status_snap      (status_snap)
   );
 
   // MBIST CONTROLLER
@@ -188,7 +192,9 @@ module alfonsino_core #(
     .running       (mbist_running),
     .done          (mbist_done),
     .pass          (mbist_pass),
-    .fail          (mbist_fail)
+    .fail          (mbist_fail),
+    .status_tgl    (mbist_status_tgl),
+    .status_ack    (mbist_status_ack)
   );
 
   // LINK

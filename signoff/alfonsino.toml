@@ -92,13 +92,18 @@ reason = "the pad reset is asserted asynchronously and released through a reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cfg.ack_q", "u_core.u_cmdfifo.rd_gray_q", "u_core.u_cmdfifo.wr_gray_q", "u_core.u_gram_g[*].u_collar_c[*].fail_q", "u_core.u_link.err_q", "u_core.u_link.soft_req_q", "u_core.u_mbist.done_q", "u_core.u_mbist.pass_q", "u_core.u_mbist.running_q", "u_core.u_mbist.start_ack_q", "u_core.u_ratebuf[*].marks_done_gray_q", "u_core.u_ratebuf[*].rd_gray_q", "u_core.u_ratebuf[*].req_q", "u_core.u_rb_collar[*].fail_q", "u_core.u_tap.snap_tgl_q", "u_core.u_tap.start_req_q"]
-reason = "Gray-coded FIFO pointers, event toggles, request and acknowledge handshakes, and MBIST status bits that are read only after done; each bit through a two-stage synchronizer"
+from = ["u_core.u_cfg.ack_q", "u_core.u_cmdfifo.rd_gray_q", "u_core.u_cmdfifo.wr_gray_q", "u_core.u_link.err_q", "u_core.u_link.soft_req_q", "u_core.u_mbist.start_ack_q", "u_core.u_mbist.status_tgl_q", "u_core.u_ratebuf[*].marks_done_gray_q", "u_core.u_ratebuf[*].rd_gray_q", "u_core.u_ratebuf[*].req_q", "u_core.u_tap.snap_tgl_q", "u_core.u_tap.start_req_q", "u_core.u_tap.status_seen_q"]
+reason = "Gray-coded FIFO pointers, event toggles, and request and acknowledge handshakes; each bit through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ratebuf[*].pub_ptr_q", "u_core.u_ratebuf[*].pub_abort_q", "u_core.u_ratebuf[*].pub_epoch_q"]
 reason = "the published pointer, its abort mark and epoch are held in byte_clk registers and taken by core_clk only when the synchronized request toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.status_q"]
+reason = "the MBIST status word (running, done, pass and fail) is held in core_clk registers from its toggle until the TAP's echo of it returns, and jtag_tck loads it whole only when the synchronized toggle arrives"
 
 [[crossing]]
 scheme = "qualified"
