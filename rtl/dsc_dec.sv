@@ -463,20 +463,16 @@ module dsc_dec #(
   logic                   r_bp;
   logic [2:0][1:0]        r_bp_sel;
   logic [2:0][25:0]       r_bp_pre;
+  logic                   r_first_line;
   logic                   r_ich;
-  logic [2:0][1:0]        r_ich_kind;
-  logic [2:0][4:0]        r_ich_pos;
-  logic [2:0][1:0]        r_ich_tok;
+  logic [2:0][4:0]        r_ich_idx;
   logic [2:0][25:0]       r_ich_above;
   logic                   r_upd;
-  logic [2:0][5:0]        r_x;
   logic [5:0]             bp_block;
 
   dsc_pred u_pred (
     .clk          (gclk),
     .test_mode    (test_mode),
-    .rst_n        (core_rst_n),
-    .start        (start || clear),
     .adv1         (adv && q_v_q),
     .adv2         (adv && q2_v_q),
     .bp_enable    (bp_enable_q),
@@ -514,13 +510,11 @@ module dsc_dec #(
     .r_bp         (r_bp),
     .r_bp_sel     (r_bp_sel),
     .r_bp_pre     (r_bp_pre),
+    .r_first_line (r_first_line),
     .r_ich        (r_ich),
-    .r_ich_kind   (r_ich_kind),
-    .r_ich_pos    (r_ich_pos),
-    .r_ich_tok    (r_ich_tok),
+    .r_ich_idx    (r_ich_idx),
     .r_ich_above  (r_ich_above),
-    .r_upd        (r_upd),
-    .r_x          (r_x)
+    .r_upd        (r_upd)
   );
 
   dsc_recon u_recon (
@@ -546,13 +540,11 @@ module dsc_dec #(
     .r_bp         (r_bp),
     .r_bp_sel     (r_bp_sel),
     .r_bp_pre     (r_bp_pre),
+    .r_first_line (r_first_line),
     .r_ich        (r_ich),
-    .r_ich_kind   (r_ich_kind),
-    .r_ich_pos    (r_ich_pos),
-    .r_ich_tok    (r_ich_tok),
+    .r_ich_idx    (r_ich_idx),
     .r_ich_above  (r_ich_above),
     .r_upd        (r_upd),
-    .r_x          (r_x),
     .rec          (rec),
     .back1        (back1),
     .back2_last   (back2_last)

@@ -2,8 +2,6 @@
 module dsc_pred (
   input  logic         clk,
   input  logic         test_mode,
-  input  logic         rst_n,
-  input  logic         start,
   input  logic         adv1,             // the first stage takes a group
   input  logic         adv2,             // the second stage takes a group
   input  logic         bp_enable,
@@ -51,13 +49,11 @@ module dsc_pred (
   output logic                   r_bp,
   output logic [2:0][1:0]        r_bp_sel,   // 0..2 previous group pixel, 3 precomputed
   output logic [2:0][25:0]       r_bp_pre,
+  output logic                   r_first_line,
   output logic                   r_ich,
-  output logic [2:0][1:0]        r_ich_kind, // 0 history, 1 previous group pixel, 2 above
-  output logic [2:0][4:0]        r_ich_pos,
-  output logic [2:0][1:0]        r_ich_tok,
+  output logic [2:0][4:0]        r_ich_idx,
   output logic [2:0][25:0]       r_ich_above,
-  output logic                   r_upd,      // move the previous group into the history
-  output logic [2:0][5:0]        r_x         // removal position of each update step
+  output logic                   r_upd       // move the previous group into the history
 );
 
   function automatic logic [3:0] qlevel_luma(input logic [3:0] q);
@@ -187,50 +183,7 @@ module dsc_pred (
     end
   end
 
-  // HISTORY UPDATE PLAN OF THIS GROUP
-  // The plan says where each of this group's pixels leaves the history when the
-  // next group moves them to the front.
-  logic [5:0]       valid_q;             // entries valid after the previous group's update
-  logic             line_start;
-  logic [2:0][5:0]  x;
-  logic [5:0]       valid_d;
-
-  assign line_start = line_first;
-
-  always_comb begin
-    logic [5:0] n;
-    logic [5:0] reserved;
-    reserved = (vy == 4'd0) ? 6'd32 : 6'd25;
-    n = line_start ? 6'd0 : valid_q;
-    x = '0;
-    for (int i = 0; i < 3; i++) begin
-      logic [5:0] q;
-      logic       present;
-      q       = 6'(idx[i]);
-      present = ich && (q < reserved) && (q < n);
-      for (int k = 0; k < i; k++) begin
-        if (present) begin
-          if (x[k] == q)
-            present = 1'b0;
-          else if (x[k] > q)
-            q = q + 6'd1;
-        end
-      end
-      if (ich && (i >= 1) && (idx[i] == idx[i-1])) begin
-        x[i] = 6'd0;
-      end else if (ich && (i == 2) && (idx[2] == idx[0])) begin
-        x[i] = 6'd1;
-      end else if (present) begin
-        x[i] = q;
-      end else begin
-        x[i] = (n < reserved) ? n : reserved - 6'd1;
-        if (n < reserved)
-          n = n + 6'd1;
-      end
-    end
-    valid_d = n;
-  end
-
+  // PIXELS ABOVE FOR ICH
   logic [2:0][25:0] above;
 
   always_comb begin
@@ -256,19 +209,9 @@ module dsc_pred (
   logic [2:0][25:0]      s1_above;
   logic                  s1_first_line;
   logic                  s1_line_start;
-  logic [2:0][5:0]       s1_x;
   logic [3:0]            s1_vector;
 
   assign bp_block = gx;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_q <= '0;
-    else if (start)
-      valid_q <= '0;
-    else if (adv1)
-      valid_q <= valid_d;
-  end
 
   logic clk_s1;
 
@@ -291,8 +234,7 @@ module dsc_pred (
     s1_idx        <= idx;
     s1_above      <= above;
     s1_first_line <= vy == 4'd0;
-    s1_line_start <= line_start;
-    s1_x          <= x;
+    s1_line_start <= line_first;
     s1_vector     <= (bp_enable && (vy != 4'd0)) ? bp_vector : 4'd0;
   end
 
@@ -416,42 +358,6 @@ module dsc_pred (
     end
   end
 
-  // HISTORY LOOKUP
-  // Entries are traced back through the update that the previous group's pixels
-  // make at the start of this group, to a pixel of that group or an entry of the
-  // history as it stands before.
-  logic [2:0][5:0]  prev_x_q;
-  logic [2:0][1:0]  ich_kind;
-  logic [2:0][4:0]  ich_pos;
-  logic [2:0][1:0]  ich_tok;
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      logic [5:0] k;
-      logic       done;
-      k    = 6'(s1_idx[j]);
-      done = 1'b0;
-      ich_kind[j] = 2'd0;
-      ich_tok[j]  = 2'd0;
-      if (!s1_first_line && (s1_idx[j] >= 5'd25)) begin
-        ich_kind[j] = 2'd2;
-      end else if (!s1_line_start) begin
-        for (int i = 2; i >= 0; i--) begin
-          if (!done) begin
-            if (k == 6'd0) begin
-              done        = 1'b1;
-              ich_kind[j] = 2'd1;
-              ich_tok[j]  = 2'(i);
-            end else if (k <= prev_x_q[i]) begin
-              k = k - 6'd1;
-            end
-          end
-        end
-      end
-      ich_pos[j] = k[4:0];
-    end
-  end
-
   // SECOND STAGE REGISTERS
   logic clk_s2;
 
@@ -463,7 +369,6 @@ module dsc_pred (
   );
 
   always_ff @(posedge clk_s2) begin
-    prev_x_q     <= s1_x;
     r_kneg       <= kneg;
     r_kpos       <= kpos;
     r_t1         <= t1;
@@ -482,13 +387,11 @@ module dsc_pred (
     r_bp         <= bp_on;
     r_bp_sel     <= bp_sel;
     r_bp_pre     <= bp_pre;
+    r_first_line <= s1_first_line;
     r_ich        <= s1_ich;
-    r_ich_kind   <= ich_kind;
-    r_ich_pos    <= ich_pos;
-    r_ich_tok    <= ich_tok;
+    r_ich_idx    <= s1_idx;
     r_ich_above  <= s1_above;
     r_upd        <= !s1_line_start;
-    r_x          <= prev_x_q;
   end
 
 endmodule
