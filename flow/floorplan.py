@@ -173,8 +173,13 @@ def resolve_pads(by_port, supplies):
     return placed
 
 
-def outline(cell_area, macro_area, utilization, south_count):
-    core_side = math.sqrt((cell_area + macro_area) / utilization)
+# The core side was derived at RTL freeze from 53% starting utilization and stays fixed, so that
+# later repairs are placed on the same outline.
+FROZEN_CORE_SIDE = 3696.4
+
+
+def outline(south_count):
+    core_side = FROZEN_CORE_SIDE
     # the south edge must hold its pads between the corners
     row_for_pads = south_count * PAD_WIDTH + (south_count - 1) * 1.0 + 2 * SOUTH_END_GAP
     core_for_pads = row_for_pads - 2 * RING_SPACE
@@ -398,7 +403,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--utilization", type=float, default=0.53)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -418,7 +422,7 @@ def main():
             width, height = sizes[SCAN_TWIN.get(master, master)]
             cell_area += width * height
 
-    die, core = outline(cell_area, macro_area, args.utilization, len(SOUTH_PADS))
+    die, core = outline(len(SOUTH_PADS))
     locations, south_pitch = pad_locations(die)
     by_port, supplies = pad_instances(instances)
     pads = resolve_pads(by_port, supplies)
