@@ -269,20 +269,19 @@ module dsc_dec #(
   logic [1:0]   mw_avail;
   logic [1:0]   mw_need;
   logic [1:0]   mw_take;
-  logic         rd_ready_int;
 
-  assign mw_take  = go ? mw_need : 2'd0;
-  assign rd_ready = rd_ready_int && (state_q == Run);
+  assign mw_take = go ? mw_need : 2'd0;
 
   dsc_inbuf u_inbuf (
     .clk        (gclk),
     .rst_n      (core_rst_n),
     .start      (start || clear),
+    .load       (start && !clear),
     .running    (state_q == Run),
     .done       (p_done_q),
     .rd_valid   (rd_valid),
     .rd_data    (rd_data),
-    .rd_ready   (rd_ready_int),
+    .rd_ready   (rd_ready),
     .mw         (mw),
     .mw_avail   (mw_avail),
     .mw_take    (mw_take),
