@@ -78,25 +78,25 @@ module dsc_inbuf (
   // QUEUE
   // Entries past the count hold zeros, so that a corrupt stream which asks for more
   // than the slice gets zeros rather than words of the next slice.
-  logic [3:0]             used;
+  logic [1:0]             used;
   logic [3:0]             count_left;
   logic [3:0]             count_d;
+  logic [Depth+2:0][47:0] padded;
   logic [Depth-1:0][47:0] queue_d;
   logic [8:0]             words_d;
 
   always_comb begin
-    used = 4'(mw_take);
-    if (used > count_q)
-      used = count_q;
-    count_left = count_q - used;
+    used = mw_take;
+    if (4'(mw_take) > count_q)
+      used = count_q[1:0];
+    count_left = count_q - 4'(used);
     count_d    = count_left + 4'(emit);
+    padded     = {144'd0, queue_q};
     for (int i = 0; i < Depth; i++) begin
       if (emit && (count_left == 4'(i)))
         queue_d[i] = mux_word;
-      else if (i + int'(used) < Depth)
-        queue_d[i] = queue_q[i + int'(used)];
       else
-        queue_d[i] = '0;
+        queue_d[i] = padded[i + int'(used)];
     end
     words_d = words_q + 9'(take_word);
   end
