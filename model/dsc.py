@@ -10,7 +10,8 @@ API (stable, used by the testbench generator):
     line_store_value(value, component, pps) -> int   value kept at line_buf_depth
     SliceDecoder(pps, words)             per-group decoder, .step() -> GroupOutput
     decode_slice(pps, words) -> SliceResult          rgb[y][x], ycc[y][x], groups, stats
-    encode_slice(pps, rgb) -> EncodedSlice           bytes, words, stats (rgb: rows of (r, g, b))
+    encode_slice(pps, rgb, ich_entry="first") -> EncodedSlice   bytes, words, stats (rgb: rows of (r, g, b));
+                                         ich_entry "last" names the last of equal history entries
     slice_words(data) -> list[int]       slice bytes as 32-bit rate-buffer words, byte 4i in [7:0]
     encode_picture(pps, frame) -> dict   {(slice_row, column): EncodedSlice}
     decode_picture(pps, slices, frame=None) -> frame    frame[y][x] = (r, g, b)
@@ -567,9 +568,11 @@ class _SliceCore:
         self.ich_valid = [False] * ICH_SIZE
 
     def ich_insert(self, pixel, group_was_ich):
-        """Moves a reconstructed pixel to the front of the history. A matching entry is
-        reused only when the group was ICH-coded, otherwise the last entry of the shared
-        part is dropped (VESA DSC 1.2a, section 6.5.2)."""
+        """Moves a reconstructed pixel to the front of the history (VESA DSC 1.2a, section
+        6.5.2). For an ICH-coded group the pixel's value is searched among entries 0 to 24
+        (0 to 31 on the first line) and the first equal entry is removed, whichever entry
+        the group named. Other pixels, and ICH pixels with no equal entry, take the first
+        free entry or drop the last one."""
         reserved = ICH_SIZE if self.line == 0 else ICH_SIZE - ICH_PIXELS_ABOVE
         location = reserved - 1
         for j in range(reserved):
@@ -1070,8 +1073,11 @@ class SliceEncoder(_SliceCore):
     decisions follow the standard's reference encoder (ICH cost, MPP fallback and
     forced MPP near underflow)."""
 
-    def __init__(self, pps, rgb):
+    def __init__(self, pps, rgb, ich_entry="first"):
         super().__init__(pps)
+        if ich_entry not in ("first", "last"):
+            raise ValueError("ich_entry is first or last")
+        self.ich_entry = ich_entry
         if len(rgb) != pps.slice_height or any(len(row) != pps.slice_width for row in rgb):
             raise ValueError("slice pixels do not match the PPS slice size")
         self.source = [[rgb_to_ycocg(*pixel, pps.bits_per_component) for pixel in row] for row in rgb]
@@ -1329,6 +1335,10 @@ class SliceEncoder(_SliceCore):
                 if best_sad is None or sad < best_sad:
                     best_sad = sad
                     best = j
+            if hit and self.ich_entry == "last":
+                # Equal entries decode alike, and the bitstream may name any of them.
+                value = self.ich_lookup(best, x0)
+                best = max(j for j in range(ICH_SIZE) if self.ich_valid[j] and self.ich_lookup(j, x0) == value)
             if hit:
                 self.within_qerr[index] = True
                 self.ich_index[index] = best
@@ -1407,8 +1417,8 @@ class SliceEncoder(_SliceCore):
         return bytes(out)
 
 
-def encode_slice(pps, rgb):
-    encoder = SliceEncoder(pps, rgb)
+def encode_slice(pps, rgb, ich_entry="first"):
+    encoder = SliceEncoder(pps, rgb, ich_entry)
     for _ in range(encoder.groups_total):
         encoder.step()
     payload = encoder.multiplex()

@@ -1,4 +1,5 @@
 import random
+from dataclasses import replace
 
 import pytest
 
@@ -124,3 +125,97 @@ def test_vector_files(tmp_path):
     assert int(ycc, 16) >> 48 == (group.ycc[2][2] << 16) | (group.ycc[2][1] << 8) | group.ycc[2][0]
     assert len((tmp_path / "s_words.hex").read_text().split()) == 480
     assert bytes.fromhex((tmp_path / "s_pps.hex").read_text().strip())[::-1] == dsc.pps_pack(PPS)
+
+
+# INDEXED COLOR HISTORY UPDATE
+
+def _bits(text):
+    return [int(bit) for bit in text.replace(" ", "")]
+
+
+def _hand_coded_slice(pps, groups):
+    """Multiplexes hand-written substream bits, one (ss0, ss1, ss2) triple a group."""
+    blank = [[(0, 0, 0)] * pps.slice_width for _ in range(pps.slice_height)]
+    encoder = dsc.SliceEncoder(pps, blank)
+    encoder.substreams = [[], [], []]
+    for group in groups:
+        sizes = []
+        for substream, text in enumerate(group):
+            encoder.substreams[substream] += _bits(text)
+            sizes.append(len(_bits(text)))
+        encoder.se_sizes.append(sizes)
+    data = encoder.multiplex()
+    return dsc.slice_words(data + bytes(pps.chunk_size * pps.slice_height - len(data)))
+
+
+def test_ich_update_moves_the_first_equal_entry():
+    # Line 0 at QP 0, left prediction. C has Y 100, Co 256, Cg 256; B has Co 276.
+    c_pixel = (100, 100, 100)
+    b_pixel = (110, 100, 90)
+    words = _hand_coded_slice(PPS, [
+        # P-mode C, B, C: Y residuals -28, 0, 0 and Co 0, 20, -20 in 6 bits, Cg all zero
+        ("0000001 100100 000000 000000", "0000001 000000 010100 101100", "1"),
+        # ICH escape after a predicted size of 2, then index 2 for every pixel
+        ("0000000 00010", "00010", "00010"),
+        # ICH again, index 1
+        ("1 00001", "00001", "00001"),
+    ])
+    decoder = dsc.SliceDecoder(PPS, words)
+    groups = [decoder.step() for _ in range(3)]
+    assert decoder.error is None
+    assert [group.mode for group in groups] == ["p", "ich", "ich"]
+    assert groups[0].rgb == [c_pixel, b_pixel, c_pixel]
+    assert groups[1].ich_index == [2, 2, 2] and groups[1].rgb == [c_pixel] * 3
+    # Each C of group 1 takes the C at entry 0, so entry 1 still holds B.
+    assert groups[2].ich_index == [1, 1, 1] and groups[2].rgb == [b_pixel] * 3
+
+
+def test_ich_update_searches_only_the_history_below_the_line_above():
+    core = dsc._SliceCore(PPS)
+    core.line = 1
+    history = [(y, 256, 256) for y in range(25)]
+    for pixel in reversed(history):
+        core.ich_insert(pixel, False)
+    assert core.ich_pixels[:25] == history
+
+    # an ICH pixel equal to entry 6, as when it names an equal entry of the line above
+    core.ich_insert(history[6], True)
+    assert core.ich_pixels[:25] == [history[6]] + history[:6] + history[7:]
+
+    # a pixel of a P-mode group goes to the front without a search, and entry 24 drops out
+    core.ich_insert(history[3], False)
+    assert core.ich_pixels[:25] == [history[3], history[6]] + history[:6] + history[7:24]
+
+
+def test_encoder_may_name_the_last_equal_entry():
+    frame = images.make("text", 1)
+    pixels = [frame[y][:120] for y in range(16)]
+    first = dsc.encode_slice(PPS, pixels)
+    last = dsc.encode_slice(PPS, pixels, ich_entry="last")
+    assert last.reconstructed == first.reconstructed
+    result = dsc.decode_slice(PPS, last.words)
+    assert result.error is None and result.rgb == last.reconstructed
+    named = [index for group in result.groups if group.mode == "ich" for index in group.ich_index]
+    first_named = [index for group in dsc.decode_slice(PPS, first.words).groups if group.mode == "ich"
+                   for index in group.ich_index]
+    assert named != first_named
+    assert any(index >= 25 for index in named)
+
+
+# RATE CONTROL SCALE
+
+def test_scale_grows_past_six_bits():
+    pps = replace(PPS, scale_increment_interval=4)
+    frame = images.make("noise", 2)
+    encoded = dsc.encode_slice(pps, [frame[y][:120] for y in range(16)])
+    decoder = dsc.SliceDecoder(pps, encoded.words)
+    scales = []
+    for _ in range(640):
+        decoder.step()
+        scales.append(decoder.current_scale)
+    assert decoder.error is None
+    # from its start on line 1 the scale is 9 and grows by one every fourth group
+    start = scales.index(9, 40)
+    assert scales[start:] == [9 + number // 4 for number in range(640 - start)]
+    assert scales[-1] > 63
+    assert dsc.decode_slice(pps, encoded.words).rgb == encoded.reconstructed
