@@ -12,8 +12,10 @@ error counters.
 """
 
 import os
+import random
 import sys
 from concurrent.futures import ProcessPoolExecutor
+from dataclasses import replace
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
@@ -54,14 +56,56 @@ PPS_C = {"initial_xmit_delay": 460, "first_line_bpg_offset": 15, "flatness_min_q
 PPS_D = {"initial_xmit_delay": 380, "initial_offset": 5632, "rc_tgt_offset_hi": 4}
 PPS_E = {"initial_xmit_delay": 430, "rc_edge_factor": 5, "flatness_max_qp": 10}
 PPS_ALL = (PPS_A, PPS_B, PPS_C, PPS_D, PPS_E)
+PPS_SCALE = {"scale_increment_interval": 4}
+# the setup derives slice_bpg_offset 20429, final_offset 4048, nfl_bpg_offset 820 and initial_scale_value 10
+PPS_LATE = {"initial_xmit_delay": 548, "first_line_bpg_offset": 6, "initial_offset": 2048, "rc_edge_factor": 1}
+
+# Fields that the standard's setup derives. A run that gives one sends that value as it
+# stands, in place of the derived one.
+DERIVED = ("chunk_size", "initial_scale_value", "scale_increment_interval", "scale_decrement_interval",
+           "nfl_bpg_offset", "slice_bpg_offset", "final_offset", "initial_dec_delay")
+
+
+def make_pps(overrides=None):
+    inputs = dict(overrides or {})
+    fixed = {name: inputs.pop(name) for name in DERIVED if name in inputs}
+    return replace(dsc.recommended_pps(**inputs), **fixed)
+
+
+# PICTURES
+
+MIXED = ("text", "gradient", "flat", "noise")
+TILE_WIDTH = 40
+TILE_HEIGHT = 8
+# Noise needs more than a slice's bytes under PPS_LATE, so these pictures leave it out
+# and take others that spend most of their bits early in the slice.
+LATE_MIXED = ("near_white", "bp_periods", "palette", "text", "gradient")
+ICH_SEED = 1
+FULL_RATE_SEEDS = (12, 15, 17)
+LATE_SEED = 4
+NARROW_SEED = 5
+
+
+def mixed(seed, names=MIXED):
+    """Tiles of 40 x 8 pixels, each taken from one of the named test pictures."""
+    rng = random.Random(seed)
+    sources = {name: images.make(name, seed) for name in names}
+    width = 2 * SLICE_WIDTH
+    height = SLICE_ROWS * SLICE_HEIGHT
+    choice = [[rng.choice(names) for _ in range(width // TILE_WIDTH)] for _ in range(height // TILE_HEIGHT)]
+    return [[sources[choice[y // TILE_HEIGHT][x // TILE_WIDTH]][y][x] for x in range(width)] for y in range(height)]
+
+
+def picture(name, seed=1):
+    return mixed(seed) if name == "mixed" else images.make(name, seed)
 
 
 # SLICE ENCODING
 
 def _encode(job):
-    overrides, pixels, alternatives = job
-    pps = dsc.recommended_pps(**overrides)
-    encoded = dsc.encode_slice(pps, pixels)
+    overrides, pixels, alternatives, ich_entry = job
+    pps = make_pps(overrides)
+    encoded = dsc.encode_slice(pps, pixels, ich_entry)
     result = dsc.decode_slice(pps, encoded.words)
     if result.error is not None or result.rgb != encoded.reconstructed:
         raise RuntimeError("the model does not decode its own slice: %s" % result.error)
@@ -72,7 +116,7 @@ def _encode(job):
         if alternative == overrides:
             continue
         try:
-            other = dsc.decode_slice(dsc.recommended_pps(**alternative), encoded.words).rgb
+            other = dsc.decode_slice(make_pps(alternative), encoded.words).rgb
         except Exception:
             other = None
         if other == result.rgb:
@@ -86,23 +130,24 @@ class Encoder:
     def __init__(self):
         self.slices = {}
 
-    def want(self, frame, column, row, overrides=None, alternatives=None):
+    def want(self, frame, column, row, overrides=None, alternatives=None, ich_entry="first"):
         """alternatives lists the parameter sets under which the slice must decode
-        differently; by default every set of the runs when overrides are given."""
+        differently; by default every set of the runs when overrides are given.
+        ich_entry is the encoder's choice among equal history entries."""
         if alternatives is None:
             alternatives = PPS_ALL if overrides else ()
         alternatives = tuple(tuple(sorted(other.items())) for other in alternatives)
         overrides = tuple(sorted((overrides or {}).items()))
         pixels = tuple(tuple(frame[row * SLICE_HEIGHT + y][column * SLICE_WIDTH:(column + 1) * SLICE_WIDTH])
                        for y in range(SLICE_HEIGHT))
-        key = (overrides, pixels, alternatives)
+        key = (overrides, pixels, alternatives, ich_entry)
         self.slices.setdefault(key, None)
         return key
 
     def run(self):
         keys = [key for key, data in self.slices.items() if data is None]
         with ProcessPoolExecutor(max_workers=4) as pool:
-            jobs = [(dict(key[0]), [list(line) for line in key[1]], key[2]) for key in keys]
+            jobs = [(dict(key[0]), [list(line) for line in key[1]], key[2], key[3]) for key in keys]
             for key, data in zip(keys, pool.map(_encode, jobs)):
                 self.slices[key] = data
 
@@ -110,14 +155,15 @@ class Encoder:
         return self.slices[key]
 
 
-def want_rows(encoder, frame, rows, columns=(0, 1), overrides=None):
-    return {(row, column): encoder.want(frame, column, row, overrides) for row in rows for column in columns}
+def want_rows(encoder, frame, rows, columns=(0, 1), overrides=None, ich_entry="first"):
+    return {(row, column): encoder.want(frame, column, row, overrides, ich_entry=ich_entry)
+            for row in rows for column in columns}
 
 
 # PACKETS
 
 def pps_packet(overrides=None):
-    return dsi.pps_packet(dsc.pps_pack(dsc.recommended_pps(**(overrides or {}))))
+    return dsi.pps_packet(dsc.pps_pack(make_pps(overrides)))
 
 
 def setup_packets(overrides=None, h=FAST_H, v=FAST_V, tear_mode=0, scanline=0, display=True):
@@ -273,20 +319,23 @@ class Case:
 
 # RUNS
 
-def frame_write(name, picture, rows, tear_mode, scanline=0):
-    """A write of the top slice rows at the full link rate, one burst after the setup."""
+def frame_write(name, image, rows, tear_mode, scanline=0, seed=1, overrides=None, ich_entry="first",
+                checked_rows=None):
+    """A write of the top slice rows at the full link rate, one burst after the setup.
+    checked_rows limits the frame check to the top rows, to keep a run short."""
     def build(encoder):
-        frame = images.make(picture, 1)
-        keys = want_rows(encoder, frame, range(rows))
+        frame = picture(image, seed)
+        keys = want_rows(encoder, frame, range(rows), overrides=overrides, ich_entry=ich_entry)
 
         def case():
             run = Case(name)
-            run.burst(setup_packets(tear_mode=tear_mode, scanline=scanline))
+            run.burst(setup_packets(overrides, tear_mode=tear_mode, scanline=scanline))
             run.burst(window([0, 1], range(rows)) + lines(encoder, keys, [0, 1], range(rows)))
-            if rows == SLICE_ROWS:
+            checked = checked_rows or rows
+            if checked == SLICE_ROWS:
                 run.check(whole=True)
             else:
-                run.check(last_line=SLICE_HEIGHT * rows - 1)
+                run.check(last_line=SLICE_HEIGHT * checked - 1)
             run.status()
             return run
         return case
@@ -526,6 +575,47 @@ def mbist_jtag(encoder):
     return case
 
 
+def line_bursts(run, packets):
+    """The window and the first line in one burst, then each line packet in its own."""
+    run.burst(packets[:3])
+    for packet in packets[3:]:
+        run.burst([packet])
+
+
+def cycles(encoder):
+    frames = [mixed(seed) for seed in FULL_RATE_SEEDS]
+    keys = [want_rows(encoder, frame, range(SLICE_ROWS)) for frame in frames]
+    late = want_rows(encoder, mixed(LATE_SEED, LATE_MIXED), range(SLICE_ROWS), overrides=PPS_LATE)
+    narrow = want_rows(encoder, mixed(NARROW_SEED, LATE_MIXED), range(SLICE_ROWS), overrides=PPS_LATE)
+
+    def case():
+        run = Case("cycles")
+        run.burst(setup_packets())
+
+        # full frames of the standard's setup
+        for frame in keys:
+            line_bursts(run, window([0, 1], range(SLICE_ROWS)) + lines(encoder, frame, [0, 1], range(SLICE_ROWS)))
+            run.status()
+
+        # the soft reset clears slice_cycles before the late-transmission setup
+        run.burst([dsi.dcs_command(dsi.CMD_SOFT_RESET)])
+        run.burst(setup_packets(PPS_LATE))
+        run.status()
+
+        line_bursts(run, window([0, 1], range(SLICE_ROWS)) + lines(encoder, late, [0, 1], range(SLICE_ROWS)))
+        run.status()
+
+        # one-column windows, which fill one rate buffer at the full link rate
+        run.burst(window([0], range(6)) + lines(encoder, narrow, [0], range(6)))
+        run.burst(window([1], range(6, SLICE_ROWS)) + lines(encoder, narrow, [1], range(6, SLICE_ROWS)))
+        run.status()
+
+        # slice row 0 holds one slice of each of the last two steps
+        run.check(last_line=SLICE_HEIGHT - 1)
+        return run
+    return case
+
+
 # The link fills a rate buffer more slowly than its decoder empties it, so no
 # traffic at the pins lets both decoders start from full buffers. The burst run is
 # therefore the heaviest load that the pins allow: the full-rate write of the
@@ -535,6 +625,11 @@ RUNS = {
     "burst": frame_write("burst", "noise", 4, 1, scanline=48),
     "partial": partial,
     "mbist_jtag": mbist_jtag,
+    # ICH pixels name the last of equal entries, after line 0 often one of the line above
+    "ich": frame_write("ich", "mixed", 4, 0, seed=ICH_SEED, ich_entry="last"),
+    # the scale passes 63 in line 9 of every slice, so the top rows are checked
+    "scale": frame_write("scale", "noise", SLICE_ROWS, 0, seed=2, overrides=PPS_SCALE, checked_rows=4),
+    "cycles": cycles,
 }
 
 
