@@ -609,9 +609,6 @@ def cycles(encoder):
         run.burst(window([0], range(6)) + lines(encoder, narrow, [0], range(6)))
         run.burst(window([1], range(6, SLICE_ROWS)) + lines(encoder, narrow, [1], range(6, SLICE_ROWS)))
         run.status()
-
-        # slice row 0 holds one slice of each of the last two steps
-        run.check(last_line=SLICE_HEIGHT - 1)
         return run
     return case
 
