@@ -74,7 +74,10 @@
       "+test=workload",
       "+test=burst",
       "+test=partial",
-      "+test=mbist_jtag"
+      "+test=mbist_jtag",
+      "+test=ich",
+      "+test=scale",
+      "+test=cycles"
     ],
     "timescale": "1ns/1ps"
   },

@@ -816,9 +816,31 @@ module alfonsino_tb;
     return longest;
   endfunction
 
+  // Holds slice_cycles of both decoders to the specification's limit, not to the
+  // bench's bound above.
+  int slice_cycles_largest = 0;
+
+  task automatic slice_limit(input logic [127:0] status, input string when);
+    int decoder0;
+    int decoder1;
+    decoder0 = status[11:0];
+    decoder1 = status[23:12];
+    $display("slice_cycles %s: decoder 0 %0d, decoder 1 %0d", when, decoder0, decoder1);
+    if (decoder0 > slice_cycles_largest) slice_cycles_largest = decoder0;
+    if (decoder1 > slice_cycles_largest) slice_cycles_largest = decoder1;
+    if (decoder0 > SLICE_CYCLES_LIMIT || decoder1 > SLICE_CYCLES_LIMIT)
+      fail($sformatf("slice_cycles %0d and %0d %s, above the limit of %0d", decoder0, decoder1, when,
+                     SLICE_CYCLES_LIMIT));
+    if (decoder0 < SLICE_GROUPS || decoder1 < SLICE_GROUPS)
+      fail($sformatf("slice_cycles %0d and %0d %s, below the %0d groups of a slice", decoder0, decoder1, when,
+                     SLICE_GROUPS));
+  endtask
+
   // RUNS
   // The workload and the burst differ only in their case files: the burst's noise
-  // picture fills every chunk and keeps the decoders' datapaths toggling most.
+  // picture fills every chunk and keeps the decoders' datapaths toggling most. The
+  // same task writes the ich and scale cases, whose encoder choices and PPS come
+  // from their case files too.
   task automatic run_frame_write(input int rows);
     logic [127:0] status;
     send_burst(0);
@@ -847,6 +869,46 @@ module alfonsino_tb;
       end
     join
     check_status(status);
+  endtask
+
+  // Three frames of the standard's setup, then a soft reset, the late-transmission
+  // PPS, a frame of that setup and two one-column windows. In each frame every line
+  // packet has a burst of its own, the first one with the window. slice_cycles is
+  // judged after each step. No frame is compared, because the first check could
+  // start only after the frame of reset timing that the soft reset begins.
+  localparam int CYCLES_FRAMES = 3;
+
+  task automatic send_line_bursts(inout int id);
+    for (int line = 0; line < HEIGHT; line++) send_burst(id++);
+  endtask
+
+  task automatic run_cycles();
+    logic [127:0] status;
+    int id;
+    id = 0;
+    send_burst(id++);
+    for (int frame = 0; frame < CYCLES_FRAMES; frame++) begin
+      send_line_bursts(id);
+      check_status(status);
+      slice_limit(status, $sformatf("after frame %0d of the standard's setup", frame));
+    end
+
+    // the next burst waits out the 1 us after a soft reset
+    send_burst(id++);
+    #2000.0;
+    send_burst(id++);
+    check_status(status);
+    if (status[23:0] !== 24'd0) fail($sformatf("slice_cycles %h after the soft reset, expected 0", status[23:0]));
+
+    send_line_bursts(id);
+    check_status(status);
+    slice_limit(status, "after the frame of the late-transmission setup");
+
+    send_burst(id++);
+    send_burst(id++);
+    check_status(status);
+    slice_limit(status, "after the one-column windows");
+    $display("FIGURE slice_cycles %0d", slice_cycles_largest);
   endtask
 
   task automatic run_mbist_jtag();
@@ -1063,6 +1125,9 @@ module alfonsino_tb;
     case (test_name)
       "workload": run_frame_write(12);
       "burst": run_frame_write(4);
+      "ich": run_frame_write(4);
+      "scale": run_frame_write(12);
+      "cycles": run_cycles();
       "partial": run_partial();
       "mbist_jtag": run_mbist_jtag();
       default: fail({"unknown run ", test_name});
