@@ -105,7 +105,12 @@ The link cannot keep both decoders busy, so a sustained write leaves them
 starved most of the time, and no traffic at the pins can fill a rate buffer
 ahead of its decoder. The testbench therefore measures the slice budget and the
 peak power in a burst of back-to-back line packets at the byte bus's full rate,
-in which both decoders decode as fast as the link lets them.
+in which both decoders decode as fast as the link lets them. The cycles run holds
+every slice to the 760 cycles where the stream spends most of its bits early in
+the slice. It sends whole frames with each line packet in a burst of its own,
+under the standard's setup and under a late-transmission setup
+(initial_xmit_delay 548, first_line_bpg_offset 6, initial_offset 2048), and then
+one-column windows, and it reads slice_cycles after each of them.
 
 Memories
 --------
