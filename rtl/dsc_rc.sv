@@ -83,7 +83,7 @@ module dsc_rc (
   endfunction
 
   // FULLNESS OFFSET STATE
-  logic [5:0]         scale_q;
+  logic [9:0]         scale_q;            // at most 608: 9 at group 40, then one a group to group 639
   logic [15:0]        adjust_q;
   logic               inc_start_q;
   logic               second_done_q;
@@ -95,7 +95,7 @@ module dsc_rc (
   logic [1:0]         xmit_num_q;         // pixels of this group still inside it
 
   // values of the group parsed in the previous cycle
-  logic [5:0]         c_scale_q;
+  logic [9:0]         c_scale_q;
   logic signed [7:0]  c_bpg_q;
   logic signed [19:0] c_base_q;           // fullness less the drained bits, plus the offset, less the model size
   logic [3:0]         c_vy_q;
@@ -155,7 +155,7 @@ module dsc_rc (
   end
 
   // FULLNESS OFFSET OF THE GROUP BEING PARSED
-  logic [5:0]         f_scale;
+  logic [9:0]         f_scale;
   logic [15:0]        f_adjust;
   logic               f_inc_start;
   logic               f_second_done;
@@ -177,19 +177,19 @@ module dsc_rc (
     off           = offset_q;
 
     if ((gx == 6'd0) && (vy == 4'd0)) begin
-      f_scale  = initial_scale;
+      f_scale  = 10'(initial_scale);
       f_adjust = 16'd1;
-    end else if ((vy == 4'd0) && (scale_q > 6'd8)) begin
+    end else if ((vy == 4'd0) && (scale_q > 10'd8)) begin
       f_adjust = adjust_q + 16'd1;
       if (f_adjust >= {4'd0, scale_dec_interval}) begin
         f_adjust = 16'd0;
-        f_scale  = scale_q - 6'd1;
+        f_scale  = scale_q - 10'd1;
       end
     end else if (inc_start_q) begin
       f_adjust = adjust_q + 16'd1;
       if (f_adjust >= scale_inc_interval) begin
         f_adjust = 16'd0;
-        f_scale  = scale_q + 6'd1;
+        f_scale  = scale_q + 10'd1;
       end
     end
 
@@ -209,7 +209,7 @@ module dsc_rc (
     end
 
     if (!xmit_wait_q && (scale_inc_interval != 16'd0) && !inc_start_q && (vy != 4'd0) && (off > 0)) begin
-      f_scale     = 6'd9;
+      f_scale     = 10'd9;
       f_adjust    = 16'd0;
       f_inc_start = 1'b1;
     end
@@ -241,7 +241,7 @@ module dsc_rc (
   always_comb begin
     logic [4:0]         removed;
     logic signed [19:0] full_off;
-    logic signed [27:0] model_full;
+    logic signed [30:0] model_full;
     logic               overflow;
     logic signed [9:0]  tgt;
     logic signed [9:0]  tgt_minus;
@@ -259,11 +259,11 @@ module dsc_rc (
 
     // the scale multiplies the two terms apart, so the sum is not in front of the product
     full_off   = c_base_q + $signed({12'd0, st_coded});
-    model_full = ($signed({22'd0, c_scale_q}) * 28'(c_base_q) + $signed({22'd0, c_scale_q}) * $signed({20'd0, st_coded})) >>> 3;
+    model_full = ($signed({21'd0, c_scale_q}) * 31'(c_base_q) + $signed({21'd0, c_scale_q}) * $signed({23'd0, st_coded})) >>> 3;
     overflow   = full_off > -20'sd172;
     range_d = 4'd0;
     for (int i = 1; i <= 14; i++) begin
-      if (model_full > $signed({14'd0, buf_thresh[i-1], 6'd0}) - $signed({12'd0, rc_model_size}))
+      if (model_full > $signed({17'd0, buf_thresh[i-1], 6'd0}) - $signed({15'd0, rc_model_size}))
         range_d = 4'(i);
     end
 
