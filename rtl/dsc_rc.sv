@@ -55,6 +55,8 @@ module dsc_rc (
   output logic [3:0]  ql_c_last
 );
 
+  localparam logic [5:0] LAST_GX = 6'd39;  // 40 groups a line
+
   function automatic logic [3:0] qlevel_luma(input logic [3:0] q);
     case (q)
       4'd0, 4'd1, 4'd2:    qlevel_luma = 4'd0;
@@ -83,6 +85,9 @@ module dsc_rc (
   endfunction
 
   // FULLNESS OFFSET STATE
+  // No offset term depends on the coded bits, so these registers run one group ahead. They hold
+  // the state after the group being parsed, and its scale and base term are ready a cycle before
+  // its range is chosen.
   logic [9:0]         scale_q;            // at most 608: 9 at group 40, then one a group to group 639
   logic [15:0]        adjust_q;
   logic               inc_start_q;
@@ -91,13 +96,17 @@ module dsc_rc (
   logic [10:0]        frac_q;
   logic signed [19:0] offset_q;
   logic [10:0]        pixels_q;
-  logic               xmit_wait_q;        // pixels_q is below the transmission delay
-  logic [1:0]         xmit_num_q;         // pixels of this group still inside it
+  logic signed [19:0] base_q;             // c_base_q of the group being parsed, before the previous group's bits
+  logic [3:0]         next_vy_q;          // line of the group after the one being parsed
+  logic signed [21:0] next_inc_q;         // its offset increment
+  logic               xmit_wait_q;        // that group starts inside the transmission delay
+  logic [1:0]         xmit_num_q;         // and has so many pixels inside it
 
   // values of the group parsed in the previous cycle
   logic [9:0]         c_scale_q;
   logic signed [7:0]  c_bpg_q;
   logic signed [19:0] c_base_q;           // fullness less the drained bits, plus the offset, less the model size
+  logic signed [29:0] c_scaled_q;         // c_base_q times c_scale_q
   logic [3:0]         c_vy_q;
   logic               have_prev_q;
 
@@ -134,7 +143,10 @@ module dsc_rc (
   logic signed [7:0]  bpg_first_q;
   logic signed [7:0]  bpg_second_q;
   logic signed [7:0]  bpg_other_q;
+  logic signed [21:0] inc_first;
   logic               load;               // slice start, the parameters are latched
+
+  assign inc_first = -(22'(first_line_bpg) <<< 11) + 22'(nsl_bpg) + 22'(slice_bpg);
 
   logic clk_load;
 
@@ -146,7 +158,7 @@ module dsc_rc (
   );
 
   always_ff @(posedge clk_load) begin
-    inc_first_q  <= -(22'(first_line_bpg) <<< 11) + 22'(nsl_bpg) + 22'(slice_bpg);
+    inc_first_q  <= inc_first;
     inc_second_q <= 22'(nfl_bpg) - (22'(second_line_bpg) <<< 11) + 22'(slice_bpg);
     inc_other_q  <= 22'(nfl_bpg) + 22'(nsl_bpg) + 22'(slice_bpg);
     bpg_first_q  <= 8'(first_line_bpg) - 8'(nsl_bpg >> 11) - 8'(slice_bpg >> 11);
@@ -154,7 +166,7 @@ module dsc_rc (
     bpg_other_q  <= -8'(nfl_bpg >> 11) - 8'(nsl_bpg >> 11) - 8'(slice_bpg >> 11);
   end
 
-  // FULLNESS OFFSET OF THE GROUP BEING PARSED
+  // FULLNESS OFFSET OF THE NEXT GROUP
   logic [9:0]         f_scale;
   logic [15:0]        f_adjust;
   logic               f_inc_start;
@@ -165,7 +177,6 @@ module dsc_rc (
   logic signed [7:0]  f_bpg;
 
   always_comb begin
-    logic signed [21:0] inc;
     logic signed [21:0] frac_sum;
     logic signed [19:0] off;
 
@@ -176,10 +187,7 @@ module dsc_rc (
     f_clamp       = clamp_q;
     off           = offset_q;
 
-    if ((gx == 6'd0) && (vy == 4'd0)) begin
-      f_scale  = 10'(initial_scale);
-      f_adjust = 16'd1;
-    end else if ((vy == 4'd0) && (scale_q > 10'd8)) begin
+    if ((next_vy_q == 4'd0) && (scale_q > 10'd8)) begin
       f_adjust = adjust_q + 16'd1;
       if (f_adjust >= {4'd0, scale_dec_interval}) begin
         f_adjust = 16'd0;
@@ -193,22 +201,12 @@ module dsc_rc (
       end
     end
 
-    if (vy == 4'd0) begin
-      f_bpg = bpg_first_q;
-      inc   = inc_first_q;
-    end else if (vy == 4'd1) begin
-      f_bpg = bpg_second_q;
-      inc   = inc_second_q;
-      if (!second_done_q) begin
-        f_second_done = 1'b1;
-        off           = off - 20'(second_line_adj);
-      end
-    end else begin
-      f_bpg = bpg_other_q;
-      inc   = inc_other_q;
+    if ((next_vy_q == 4'd1) && !second_done_q) begin
+      f_second_done = 1'b1;
+      off           = off - 20'(second_line_adj);
     end
 
-    if (!xmit_wait_q && (scale_inc_interval != 16'd0) && !inc_start_q && (vy != 4'd0) && (off > 0)) begin
+    if (!xmit_wait_q && (scale_inc_interval != 16'd0) && !inc_start_q && (next_vy_q != 4'd0) && (off > 0)) begin
       f_scale     = 10'd9;
       f_adjust    = 16'd0;
       f_inc_start = 1'b1;
@@ -216,7 +214,7 @@ module dsc_rc (
 
     // the pixels inside the transmission delay take whole multiples of 2^14 off
     // the increment, so they come off the integer part as multiples of 8
-    frac_sum = 22'(frac_q) + inc;
+    frac_sum = 22'(frac_q) + next_inc_q;
     off      = off + 20'(frac_sum >>> 11) - 20'({xmit_num_q, 3'b000});
     f_frac   = frac_sum[10:0];
 
@@ -225,6 +223,51 @@ module dsc_rc (
     if (f_clamp && (off > $signed({4'd0, final_offset})))
       off = $signed({4'd0, final_offset});
     f_offset = off;
+  end
+
+  // bits drained in the group being parsed, in the group after it and in group 0
+  logic [4:0] removed_next;
+  logic [4:0] removed_ahead;
+  logic [4:0] removed_first;
+
+  always_comb begin
+    removed_next  = 5'd0;
+    removed_ahead = 5'd0;
+    removed_first = 5'd0;
+    for (int k = 1; k <= 3; k++) begin
+      if (pixels_q + 11'(k) >= 11'(initial_xmit_delay))
+        removed_next = removed_next + 5'd8;
+      if (pixels_q + 11'(3 + k) >= 11'(initial_xmit_delay))
+        removed_ahead = removed_ahead + 5'd8;
+      if (10'(k) >= initial_xmit_delay)
+        removed_first = removed_first + 5'd8;
+    end
+  end
+
+  // STATE AFTER GROUP 0
+  // The first-line increment is nsl_bpg + slice_bpg less a whole multiple of 2^11, so its integer
+  // part needs only the top bits of that sum.
+  logic [16:0]        first_sum;
+  logic [1:0]         first_xmit_num;
+  logic signed [19:0] first_offset;
+  logic signed [19:0] first_base;
+
+  always_comb begin
+    first_sum      = 17'(nsl_bpg) + 17'(slice_bpg);
+    first_xmit_num = (initial_xmit_delay > 10'd3) ? 2'd3 : initial_xmit_delay[1:0];
+    first_offset   = 20'(initial_offset) + 20'(second_line_adj) - 20'(first_line_bpg) + 20'(first_sum[16:11])
+                     - 20'({first_xmit_num, 3'b000});
+    first_base     = first_offset - 20'(removed_first) - 20'(rc_model_size);
+  end
+
+  // target offset of the group being parsed
+  always_comb begin
+    if (vy == 4'd0)
+      f_bpg = bpg_first_q;
+    else if (vy == 4'd1)
+      f_bpg = bpg_second_q;
+    else
+      f_bpg = bpg_other_q;
   end
 
   // RATE CONTROL OF THE PREVIOUS GROUP
@@ -241,6 +284,7 @@ module dsc_rc (
   always_comb begin
     logic [4:0]         removed;
     logic signed [19:0] full_off;
+    logic [17:0]        coded_product;
     logic signed [30:0] model_full;
     logic               overflow;
     logic signed [9:0]  tgt;
@@ -257,10 +301,12 @@ module dsc_rc (
     removed = removed_q;
     bf_d = bf_q + 16'(st_coded) - 16'(removed);
 
-    // the scale multiplies the two terms apart, so the sum is not in front of the product
-    full_off   = c_base_q + $signed({12'd0, st_coded});
-    model_full = ($signed({21'd0, c_scale_q}) * 31'(c_base_q) + $signed({21'd0, c_scale_q}) * $signed({23'd0, st_coded})) >>> 3;
-    overflow   = full_off > -20'sd172;
+    // The scale times the base term is registered a cycle earlier, so only the small product
+    // with the coded bits is left in front of the range comparisons.
+    full_off      = c_base_q + $signed({12'd0, st_coded});
+    coded_product = 18'(c_scale_q) * 18'(st_coded);
+    model_full    = (31'(c_scaled_q) + $signed({13'd0, coded_product})) >>> 3;
+    overflow      = full_off > -20'sd172;
     range_d = 4'd0;
     for (int i = 1; i <= 14; i++) begin
       if (model_full > $signed({17'd0, buf_thresh[i-1], 6'd0}) - $signed({15'd0, rc_model_size}))
@@ -337,17 +383,6 @@ module dsc_rc (
     st_qp = st[3:0];
   end
 
-  // bits drained while the group being parsed is coded
-  logic [4:0] removed_next;
-
-  always_comb begin
-    removed_next = 5'd0;
-    for (int k = 1; k <= 3; k++) begin
-      if (pixels_q + 11'(k) >= 11'(initial_xmit_delay))
-        removed_next = removed_next + 5'd8;
-    end
-  end
-
   // FLATNESS ADJUSTMENT OF THE GROUP BEING PARSED
   logic [3:0] st_in;
   logic [3:0] qp_d;
@@ -372,7 +407,10 @@ module dsc_rc (
   assign load = start;
 
   logic signed [15:0] bf_next;
+  logic signed [19:0] base_next;
   logic [10:0]        pixels_next;
+  logic [10:0]        pixels_ahead;       // pixels before the group after next
+  logic [3:0]         vy_ahead;           // line of the group after next
   logic [10:0]        xmit_left;
   logic [3:0]         range_sel;
 
@@ -387,10 +425,13 @@ module dsc_rc (
   assign max_qp_table = {range_max_qp[14], range_max_qp};
 
   always_comb begin
-    bf_next     = have_prev_q ? bf_d : bf_q;
-    pixels_next = pixels_q + 11'd3;
-    xmit_left   = 11'(initial_xmit_delay) - pixels_next;
-    range_sel   = have_prev_q ? range_d : 4'd0;
+    bf_next      = have_prev_q ? bf_d : bf_q;
+    base_next    = have_prev_q ? base_q + 20'(st_coded) - 20'(removed_q) : base_q;
+    pixels_next  = pixels_q + 11'd3;
+    pixels_ahead = pixels_q + 11'd6;
+    vy_ahead     = (gx >= LAST_GX - 6'd1) ? vy + 4'd1 : vy;
+    xmit_left    = 11'(initial_xmit_delay) - pixels_ahead;
+    range_sel    = have_prev_q ? range_d : 4'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -403,11 +444,15 @@ module dsc_rc (
       frac_q        <= '0;
       offset_q      <= '0;
       pixels_q      <= '0;
+      next_vy_q     <= '0;
+      next_inc_q    <= '0;
       xmit_wait_q   <= 1'b0;
       xmit_num_q    <= '0;
+      base_q        <= '0;
       c_scale_q     <= '0;
       c_bpg_q       <= '0;
       c_base_q      <= '0;
+      c_scaled_q    <= '0;
       c_vy_q        <= '0;
       have_prev_q   <= 1'b0;
       bf_q          <= '0;
@@ -427,16 +472,22 @@ module dsc_rc (
       ql_y_last_q   <= '0;
       ql_c_last_q   <= '0;
     end else if (start) begin
-      scale_q       <= '0;
-      adjust_q      <= '0;
+      scale_q       <= 10'(initial_scale);
+      adjust_q      <= 16'd1;
       inc_start_q   <= 1'b0;
       second_done_q <= 1'b0;
-      clamp_q       <= 1'b0;
-      frac_q        <= '0;
-      offset_q      <= 20'(initial_offset) + 20'(second_line_adj);
+      clamp_q       <= first_offset < $signed({4'd0, final_offset});
+      frac_q        <= first_sum[10:0];
+      offset_q      <= first_offset;
       pixels_q      <= '0;
-      xmit_wait_q   <= initial_xmit_delay != 10'd0;
-      xmit_num_q    <= (initial_xmit_delay > 10'd3) ? 2'd3 : initial_xmit_delay[1:0];
+      next_vy_q     <= '0;
+      next_inc_q    <= inc_first;
+      xmit_wait_q   <= initial_xmit_delay > 10'd3;
+      if (initial_xmit_delay <= 10'd3)
+        xmit_num_q  <= 2'd0;
+      else
+        xmit_num_q  <= (initial_xmit_delay > 10'd6) ? 2'd3 : 2'(initial_xmit_delay - 10'd3);
+      base_q        <= first_base;
       have_prev_q   <= 1'b0;
       bf_q          <= '0;
       range_bpg_q   <= $signed(range_bpg[0]);
@@ -463,14 +514,23 @@ module dsc_rc (
       frac_q        <= f_frac;
       offset_q      <= f_offset;
       pixels_q      <= pixels_next;
-      xmit_wait_q   <= pixels_next < 11'(initial_xmit_delay);
-      if (pixels_next >= 11'(initial_xmit_delay))
+      next_vy_q     <= vy_ahead;
+      if (vy_ahead == 4'd0)
+        next_inc_q  <= inc_first_q;
+      else if (vy_ahead == 4'd1)
+        next_inc_q  <= inc_second_q;
+      else
+        next_inc_q  <= inc_other_q;
+      xmit_wait_q   <= pixels_ahead < 11'(initial_xmit_delay);
+      if (pixels_ahead >= 11'(initial_xmit_delay))
         xmit_num_q  <= 2'd0;
       else
         xmit_num_q  <= (xmit_left > 11'd3) ? 2'd3 : xmit_left[1:0];
-      c_scale_q     <= f_scale;
+      c_scale_q     <= scale_q;
       c_bpg_q       <= f_bpg;
-      c_base_q      <= 20'(bf_next) - 20'(removed_next) + f_offset - $signed({4'd0, rc_model_size});
+      base_q        <= 20'(bf_next) - 20'(removed_ahead) + f_offset - $signed({4'd0, rc_model_size});
+      c_base_q      <= base_next;
+      c_scaled_q    <= $signed({1'b0, scale_q}) * 30'(base_next);
       removed_q     <= removed_next;
       below192_q    <= 17'(bf_next) - 17'(removed_next) - 17'sd192;
       below64_q     <= 17'(bf_next) - 17'(removed_next) - 17'sd64;
