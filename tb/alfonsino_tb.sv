@@ -1035,6 +1035,67 @@ module alfonsino_tb;
       fail($sformatf("MBIST status %h by %0d core cycles, expected done and pass with no fail bit", mbist,
                      $rtoi(MBIST_CYCLES * 1.01)));
     $display("MBIST done within %0d core cycles", $rtoi(($realtime - started) / core_period));
+
+    requests_around_reset();
+  endtask
+
+  // MBIST STARTS AROUND RST_N
+  // From Run-Test/Idle with jtag_tck parked low, tap_scan reaches the falling edge in
+  // Update-DR 5.2 jtag_tck periods after it starts.
+  localparam real UPDATE_FALL = 5.2 * TCK_PERIOD;
+
+  // Starts MBIST with its falling edge in Update-DR edge_to_rise ns before rst_n rises,
+  // or after it when negative. rst_n rises phase ns after a core_clk edge, so the core
+  // domain leaves reset two core periods less phase after rst_n.
+  task automatic start_at_release(input real edge_to_rise, input real phase, output logic [15:0] status);
+    logic [127:0] data;
+    real wait_ns;
+
+    tap_instruction(IR_MBIST_CTRL);
+    assert_rst();
+    wait_core(4);
+    wait_ns = phase - UPDATE_FALL - edge_to_rise;
+    while (wait_ns < 0.0) wait_ns += core_period;
+    #(wait_ns);
+    fork
+      tap_data(1, 128'd1, data);
+      begin
+        #(UPDATE_FALL + edge_to_rise);
+        release_rst();
+      end
+    join
+    wait_core(60);
+    read_mbist(status);
+  endtask
+
+  // A start made while the core domain is in reset is ignored, also after the reset ends.
+  // At 85 MHz the core leaves reset 20.5 ns (phase 3.0) or 14.0 ns (phase 9.5) after rst_n
+  // rises, so every start below up to 12 ns after the rise is made in reset. A start 40 ns
+  // after the rise comes after the core's first cycle out of reset and must be taken.
+  task automatic requests_around_reset();
+    logic [15:0] mbist;
+    real leads [4] = '{12.0, 4.0, -4.0, -12.0};
+    real phases [2] = '{3.0, 9.5};
+
+    foreach (phases[p]) begin
+      foreach (leads[e]) begin
+        start_at_release(leads[e], phases[p], mbist);
+        if (mbist !== 16'd0)
+          fail($sformatf("MBIST status %h after a start made %0.1f ns before rst_n rose and %0.1f ns before the core left reset, expected 0",
+                         mbist, leads[e], 2.0 * core_period - phases[p] + leads[e]));
+      end
+    end
+
+    start_at_release(-40.0, 3.0, mbist);
+    if (mbist !== {1'b1, 15'd0})
+      fail($sformatf("MBIST status %h after a start 40 ns after rst_n rose, expected running", mbist));
+
+    assert_rst();
+    wait_core(4);
+    release_rst();
+    wait_core(60);
+    read_mbist(mbist);
+    if (mbist !== 16'd0) fail($sformatf("MBIST status %h after the run that rst_n cut, expected 0", mbist));
   endtask
 
   // WATCHDOG
