@@ -63,8 +63,10 @@ name = ["u_core.u_scanout.te_q*"]
 reason = "te's register is clocked from an early branch of core_clk, beside its pad, to meet its output budget"
 
 # POWER
-# The burst run is the heaviest load that the pins allow, so power, IR drop and current density come
-# from its own activity over the frame write.
+# The burst run's measured frame write is the heaviest load that the pins allow: a full-rate write of
+# the whole screen that keeps both decoders and all GRAM groups busy, made while scan-out shows a frame
+# already in GRAM, awake, with the display on and every timing register at 0. Power, IR drop and
+# current density come from its activity over that write.
 [power]
 workload = "test=burst"
 from_ns = "write_start_ns"

@@ -499,7 +499,9 @@ module alfonsino_tb;
   // The monitor keeps its own line and period count. Line 0 is the first active
   // line and period 0 carries its first pixel. The count locks to the rising edge
   // of pix_vsync, which comes in period 0 of line 192 + v_fp, and to a rising
-  // edge of pix_de after more than a line without it, which starts line 0.
+  // edge of pix_de after more than a line without it, which starts line 0. With
+  // every timing register at 0 neither comes again after the first frame shown,
+  // and the count runs on from that lock.
   int line = 0;
   int period = 0;
   int de_gap = 0;
@@ -603,7 +605,7 @@ module alfonsino_tb;
 
     if (frame_check) check_periods++;
     if (line == 0 && period == 0 && locked) begin
-      if (frame_check && frame_whole && check_periods > WIDTH * HEIGHT) end_check();
+      if (frame_check && frame_whole && check_periods >= WIDTH * HEIGHT) end_check();
       if (check_armed) start_check();
     end
     if (frame_check && !frame_whole && line == frame_last_line + 1 && period == 0) end_check();
@@ -817,8 +819,6 @@ module alfonsino_tb;
   endfunction
 
   // RUNS
-  // The workload and the burst differ only in their case files: the burst's noise
-  // picture fills every chunk and keeps the decoders' datapaths toggling most.
   task automatic run_frame_write(input int rows);
     logic [127:0] status;
     send_burst(0);
@@ -826,6 +826,26 @@ module alfonsino_tb;
     check_screen();
     check_status(status);
     slice_figure(longest_row(rows));
+  endtask
+
+  // The burst's noise pictures fill every chunk and keep the decoders' datapaths
+  // toggling most. The measured write starts when te rises in the first frame that
+  // scan-out shows at the fastest timing, so scan-out runs throughout the write. That
+  // frame is compared up to te, and the next one must show the new picture.
+  task automatic run_burst();
+    logic [127:0] status;
+    send_burst(0);
+    send_burst(1);
+    fork
+      check_screen();
+      begin
+        @(posedge te);
+        timed_frame_write(2, HEIGHT / SLICE_HEIGHT);
+      end
+    join
+    check_screen();
+    check_status(status);
+    slice_figure(longest_row(HEIGHT / SLICE_HEIGHT));
   endtask
 
   task automatic run_partial();
@@ -1104,7 +1124,7 @@ module alfonsino_tb;
     real limit_ms;
     #1.0;
     case (test_name)
-      "burst": limit_ms = 10.0;
+      "burst": limit_ms = 20.0;
       "mbist_jtag": limit_ms = 20.0;
       default: limit_ms = 15.0;
     endcase
@@ -1123,7 +1143,7 @@ module alfonsino_tb;
     power_on();
     case (test_name)
       "workload": run_frame_write(12);
-      "burst": run_frame_write(4);
+      "burst": run_burst();
       "partial": run_partial();
       "mbist_jtag": run_mbist_jtag();
       default: fail({"unknown run ", test_name});

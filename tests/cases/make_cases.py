@@ -526,13 +526,35 @@ def mbist_jtag(encoder):
     return case
 
 
+def burst(encoder):
+    """A full-rate frame write of the densest picture while scan-out shows another
+    one with every timing register at 0, which leaves out porches and syncs. The
+    write starts at te, on line 48, so the first check ends with line 47."""
+    shown = images.make("noise", 2)
+    written = images.make("noise", 1)
+    shown_keys = want_rows(encoder, shown, range(SLICE_ROWS))
+    keys = want_rows(encoder, written, range(SLICE_ROWS))
+
+    def case():
+        run = Case("burst")
+        run.burst(setup_packets(h=(0, 0, 0), v=(0, 0, 0), tear_mode=1, scanline=48))
+        run.burst(window([0, 1], range(SLICE_ROWS)) + lines(encoder, shown_keys, [0, 1], range(SLICE_ROWS)))
+        run.check(last_line=47)
+        run.burst(window([0, 1], range(SLICE_ROWS)) + lines(encoder, keys, [0, 1], range(SLICE_ROWS)))
+        run.check(whole=True)
+        run.status()
+        return run
+    return case
+
+
 # The link fills a rate buffer more slowly than its decoder empties it, so no
 # traffic at the pins lets both decoders start from full buffers. The burst run is
 # therefore the heaviest load that the pins allow: the full-rate write of the
-# densest picture, with te in mode 1.
+# densest picture, with scan-out showing a frame at its fastest timing and te in
+# mode 1.
 RUNS = {
     "workload": frame_write("workload", "near_white", SLICE_ROWS, 0),
-    "burst": frame_write("burst", "noise", 4, 1, scanline=48),
+    "burst": burst,
     "partial": partial,
     "mbist_jtag": mbist_jtag,
 }
