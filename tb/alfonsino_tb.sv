@@ -499,7 +499,9 @@ module alfonsino_tb;
   // The monitor keeps its own line and period count. Line 0 is the first active
   // line and period 0 carries its first pixel. The count locks to the rising edge
   // of pix_vsync, which comes in period 0 of line 192 + v_fp, and to a rising
-  // edge of pix_de after more than a line without it, which starts line 0.
+  // edge of pix_de after more than a line without it, which starts line 0. With
+  // every timing register at 0 neither comes again after the first frame shown,
+  // and the count runs on from that lock.
   int line = 0;
   int period = 0;
   int de_gap = 0;
@@ -603,7 +605,7 @@ module alfonsino_tb;
 
     if (frame_check) check_periods++;
     if (line == 0 && period == 0 && locked) begin
-      if (frame_check && frame_whole && check_periods > WIDTH * HEIGHT) end_check();
+      if (frame_check && frame_whole && check_periods >= WIDTH * HEIGHT) end_check();
       if (check_armed) start_check();
     end
     if (frame_check && !frame_whole && line == frame_last_line + 1 && period == 0) end_check();
@@ -837,10 +839,8 @@ module alfonsino_tb;
   endtask
 
   // RUNS
-  // The workload and the burst differ only in their case files: the burst's noise
-  // picture fills every chunk and keeps the decoders' datapaths toggling most. The
-  // same task writes the ich and scale cases, whose encoder choices and PPS come
-  // from their case files too.
+  // The ich and scale cases are written as the workload is, and their encoder
+  // choices and PPS come from their case files.
   task automatic run_frame_write(input int rows);
     logic [127:0] status;
     send_burst(0);
@@ -848,6 +848,26 @@ module alfonsino_tb;
     check_screen();
     check_status(status);
     slice_figure(longest_row(rows));
+  endtask
+
+  // The burst's noise pictures fill every chunk and keep the decoders' datapaths
+  // toggling most. The measured write starts when te rises in the first frame that
+  // scan-out shows at the fastest timing, so scan-out runs throughout the write. That
+  // frame is compared up to te, and the next one must show the new picture.
+  task automatic run_burst();
+    logic [127:0] status;
+    send_burst(0);
+    send_burst(1);
+    fork
+      check_screen();
+      begin
+        @(posedge te);
+        timed_frame_write(2, HEIGHT / SLICE_HEIGHT);
+      end
+    join
+    check_screen();
+    check_status(status);
+    slice_figure(longest_row(HEIGHT / SLICE_HEIGHT));
   endtask
 
   task automatic run_partial();
@@ -1097,6 +1117,67 @@ module alfonsino_tb;
       fail($sformatf("MBIST status %h by %0d core cycles, expected done and pass with no fail bit", mbist,
                      $rtoi(MBIST_CYCLES * 1.01)));
     $display("MBIST done within %0d core cycles", $rtoi(($realtime - started) / core_period));
+
+    requests_around_reset();
+  endtask
+
+  // MBIST STARTS AROUND RST_N
+  // From Run-Test/Idle with jtag_tck parked low, tap_scan reaches the falling edge in
+  // Update-DR 5.2 jtag_tck periods after it starts.
+  localparam real UPDATE_FALL = 5.2 * TCK_PERIOD;
+
+  // Starts MBIST with its falling edge in Update-DR edge_to_rise ns before rst_n rises,
+  // or after it when negative. rst_n rises phase ns after a core_clk edge, so the core
+  // domain leaves reset two core periods less phase after rst_n.
+  task automatic start_at_release(input real edge_to_rise, input real phase, output logic [15:0] status);
+    logic [127:0] data;
+    real wait_ns;
+
+    tap_instruction(IR_MBIST_CTRL);
+    assert_rst();
+    wait_core(4);
+    wait_ns = phase - UPDATE_FALL - edge_to_rise;
+    while (wait_ns < 0.0) wait_ns += core_period;
+    #(wait_ns);
+    fork
+      tap_data(1, 128'd1, data);
+      begin
+        #(UPDATE_FALL + edge_to_rise);
+        release_rst();
+      end
+    join
+    wait_core(60);
+    read_mbist(status);
+  endtask
+
+  // A start made while the core domain is in reset is ignored, also after the reset ends.
+  // At 85 MHz the core leaves reset 20.5 ns (phase 3.0) or 14.0 ns (phase 9.5) after rst_n
+  // rises, so every start below up to 12 ns after the rise is made in reset. A start 40 ns
+  // after the rise comes after the core's first cycle out of reset and must be taken.
+  task automatic requests_around_reset();
+    logic [15:0] mbist;
+    real leads [4] = '{12.0, 4.0, -4.0, -12.0};
+    real phases [2] = '{3.0, 9.5};
+
+    foreach (phases[p]) begin
+      foreach (leads[e]) begin
+        start_at_release(leads[e], phases[p], mbist);
+        if (mbist !== 16'd0)
+          fail($sformatf("MBIST status %h after a start made %0.1f ns before rst_n rose and %0.1f ns before the core left reset, expected 0",
+                         mbist, leads[e], 2.0 * core_period - phases[p] + leads[e]));
+      end
+    end
+
+    start_at_release(-40.0, 3.0, mbist);
+    if (mbist !== {1'b1, 15'd0})
+      fail($sformatf("MBIST status %h after a start 40 ns after rst_n rose, expected running", mbist));
+
+    assert_rst();
+    wait_core(4);
+    release_rst();
+    wait_core(60);
+    read_mbist(mbist);
+    if (mbist !== 16'd0) fail($sformatf("MBIST status %h after the run that rst_n cut, expected 0", mbist));
   endtask
 
   // WATCHDOG
@@ -1105,7 +1186,7 @@ module alfonsino_tb;
     real limit_ms;
     #1.0;
     case (test_name)
-      "burst": limit_ms = 10.0;
+      "burst": limit_ms = 20.0;
       "mbist_jtag": limit_ms = 20.0;
       default: limit_ms = 15.0;
     endcase
@@ -1124,7 +1205,7 @@ module alfonsino_tb;
     power_on();
     case (test_name)
       "workload": run_frame_write(12);
-      "burst": run_frame_write(4);
+      "burst": run_burst();
       "ich": run_frame_write(4);
       "scale": run_frame_write(12);
       "cycles": run_cycles();
