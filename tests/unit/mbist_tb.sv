@@ -26,6 +26,7 @@ module mbist_tb;
   logic        done;
   logic        pass;
   logic [10:0] fail;
+  logic        status_tgl;
   int          errors;
 
   initial begin
@@ -54,7 +55,9 @@ module mbist_tb;
     .running       (running),
     .done          (done),
     .pass          (pass),
-    .fail          (fail)
+    .fail          (fail),
+    .status_tgl    (status_tgl),
+    .status_ack    (status_tgl)
   );
 
   // MEMORIES AND COLLARS

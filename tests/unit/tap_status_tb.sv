@@ -68,11 +68,17 @@ module tap_status_tb;
     fail_command = '0;
   endtask
 
-  // WIRES TO THE TAP
-  // done reaches the TAP first, and pass and running up to 10 ns after it, the skew that the
-  // constraints allow between them.
+  // STATUS WORD AND WIRES TO THE TAP
+  // The core publishes its status registers as one word with a toggle once the TAP has
+  // echoed the previous toggle. pass and running reach the TAP up to 10 ns after the rest
+  // of the word, the skew that the constraints allow.
   real          running_delay = 0.0;
   real          pass_delay = 0.0;
+  logic         status_tgl;
+  logic         status_ack;
+  logic         ack_meta;
+  logic         ack_sync;
+  logic [13:0]  word_q;
   logic         running;
   logic         done;
   logic         pass;
@@ -82,25 +88,43 @@ module tap_status_tb;
   logic         snap_tgl;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always @(running_q) running <= #(running_delay) running_q;
-  assign done = done_q;
-  always @(pass_q) pass <= #(pass_delay) pass_q;
-  assign fail = fail_q;
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ack_meta <= 1'b0;
+      ack_sync <= 1'b0;
+      status_tgl <= 1'b0;
+      word_q <= '0;
+    end else begin
+      ack_meta <= status_ack;
+      ack_sync <= ack_meta;
+      if (ack_sync == status_tgl) begin
+        status_tgl <= ~status_tgl;
+        word_q <= {running_q, done_q, pass_q, fail_q};
+      end
+    end
+  end
+
+  always @(word_q[13]) running <= #(running_delay) word_q[13];
+  assign done = word_q[12];
+  always @(word_q[11]) pass <= #(pass_delay) word_q[11];
+  assign fail = word_q[10:0];
 
   tap dut (
-    .jtag_tck        (tck),
-    .jtag_trst_n     (trst_n),
-    .jtag_tms        (tms),
-    .jtag_tdi        (tdi),
-    .jtag_tdo        (tdo),
-    .mbist_start_req (start_req),
-    .mbist_start_ack (1'b0),
-    .mbist_running   (running),
-    .mbist_done      (done),
-    .mbist_pass      (pass),
-    .mbist_fail      (fail),
-    .snap_req_tgl    (snap_tgl),
-    .status_snap     (128'd0)
+    .jtag_tck         (tck),
+    .jtag_trst_n      (trst_n),
+    .jtag_tms         (tms),
+    .jtag_tdi         (tdi),
+    .jtag_tdo         (tdo),
+    .mbist_start_req  (start_req),
+    .mbist_start_ack  (1'b0),
+    .mbist_running    (running),
+    .mbist_done       (done),
+    .mbist_pass       (pass),
+    .mbist_fail       (fail),
+    .mbist_status_tgl (status_tgl),
+    .mbist_status_ack (status_ack),
+    .snap_req_tgl     (snap_tgl),
+    .status_snap      (128'd0)
   );
 
   // The run's final word, which every read with done set must show
