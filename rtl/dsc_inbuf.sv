@@ -20,7 +20,7 @@ module dsc_inbuf (
 );
 
   localparam logic [8:0] SliceWords = 9'd480;
-  localparam int         Depth      = 5;
+  localparam int         Depth      = 8;
 
   logic [Depth-1:0][47:0] queue_q;       // mux words, oldest in entry 0
   logic [3:0]             count_q;       // mux words held
