@@ -853,6 +853,10 @@ reads 0 until the first snapshot after the reset.
      - fail, one sticky bit for each macro: bit 3 g + c for GRAM group g,
        bank c, and bit 9 + k for rate buffer k
 
+MBIST_STATUS is a copy of the core's status word, which the TAP takes whole at
+most 0.6 us after it changes. The bits of one read therefore belong to one
+moment, and a read with done set shows the run's final pass and fail bits.
+
 Memory BIST
 -----------
 
@@ -987,6 +991,9 @@ ignored while the byte_clk domain is in reset and until byte_valid has been
 sampled low. A TAP request (MBIST start or STATUS snapshot) made while the core
 domain is in reset is ignored, also after the reset ends, and STATUS reads 0
 during it. A request is made at the falling jtag_tck edge in Update-DR
-(also in Update-IR for the STATUS snapshot), where IEEE 1149.1 updates. After a
+(also in Update-IR for the STATUS snapshot), where IEEE 1149.1 updates. A
+request made in the first core_clk cycle after the core domain leaves reset may be
+taken or ignored, and every later one is taken. Two requests of one kind less than
+0.6 us apart count as one, the first. After a
 soft reset the host waits at least 1 us before the next
 burst's 8 idle cycles, to leave time for the core side to finish.
