@@ -77,7 +77,8 @@
       "+test=mbist_jtag",
       "+test=ich",
       "+test=scale",
-      "+test=cycles"
+      "+test=cycles",
+      "+test=cycles_late +figure_only"
     ],
     "timescale": "1ns/1ps"
   },

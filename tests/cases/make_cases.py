@@ -319,10 +319,8 @@ class Case:
 
 # RUNS
 
-def frame_write(name, image, rows, tear_mode, scanline=0, seed=1, overrides=None, ich_entry="first",
-                checked_rows=None):
-    """A write of the top slice rows at the full link rate, one burst after the setup.
-    checked_rows limits the frame check to the top rows, to keep a run short."""
+def frame_write(name, image, rows, tear_mode, scanline=0, seed=1, overrides=None, ich_entry="first"):
+    """A write of the top slice rows at the full link rate, one burst after the setup."""
     def build(encoder):
         frame = picture(image, seed)
         keys = want_rows(encoder, frame, range(rows), overrides=overrides, ich_entry=ich_entry)
@@ -331,11 +329,10 @@ def frame_write(name, image, rows, tear_mode, scanline=0, seed=1, overrides=None
             run = Case(name)
             run.burst(setup_packets(overrides, tear_mode=tear_mode, scanline=scanline))
             run.burst(window([0, 1], range(rows)) + lines(encoder, keys, [0, 1], range(rows)))
-            checked = checked_rows or rows
-            if checked == SLICE_ROWS:
+            if rows == SLICE_ROWS:
                 run.check(whole=True)
             else:
-                run.check(last_line=SLICE_HEIGHT * checked - 1)
+                run.check(last_line=SLICE_HEIGHT * rows - 1)
             run.status()
             return run
         return case
@@ -585,8 +582,6 @@ def line_bursts(run, packets):
 def cycles(encoder):
     frames = [mixed(seed) for seed in FULL_RATE_SEEDS]
     keys = [want_rows(encoder, frame, range(SLICE_ROWS)) for frame in frames]
-    late = want_rows(encoder, mixed(LATE_SEED, LATE_MIXED), range(SLICE_ROWS), overrides=PPS_LATE)
-    narrow = want_rows(encoder, mixed(NARROW_SEED, LATE_MIXED), range(SLICE_ROWS), overrides=PPS_LATE)
 
     def case():
         run = Case("cycles")
@@ -597,10 +592,21 @@ def cycles(encoder):
             line_bursts(run, window([0, 1], range(SLICE_ROWS)) + lines(encoder, frame, [0, 1], range(SLICE_ROWS)))
             run.status()
 
-        # the soft reset clears slice_cycles before the late-transmission setup
+        # the soft reset clears slice_cycles
         run.burst([dsi.dcs_command(dsi.CMD_SOFT_RESET)])
-        run.burst(setup_packets(PPS_LATE))
+        run.burst(setup_packets())
         run.status()
+        return run
+    return case
+
+
+def cycles_late(encoder):
+    late = want_rows(encoder, mixed(LATE_SEED, LATE_MIXED), range(SLICE_ROWS), overrides=PPS_LATE)
+    narrow = want_rows(encoder, mixed(NARROW_SEED, LATE_MIXED), range(SLICE_ROWS), overrides=PPS_LATE)
+
+    def case():
+        run = Case("cycles_late")
+        run.burst(setup_packets(PPS_LATE))
 
         line_bursts(run, window([0, 1], range(SLICE_ROWS)) + lines(encoder, late, [0, 1], range(SLICE_ROWS)))
         run.status()
@@ -646,9 +652,10 @@ RUNS = {
     "mbist_jtag": mbist_jtag,
     # ICH pixels name the last of equal entries, after line 0 often one of the line above
     "ich": frame_write("ich", "mixed", 4, 0, seed=ICH_SEED, ich_entry="last"),
-    # the scale passes 63 in line 9 of every slice, so the top rows are checked
-    "scale": frame_write("scale", "noise", SLICE_ROWS, 0, seed=2, overrides=PPS_SCALE, checked_rows=4),
+    # the scale passes 63 in line 9 of every slice, so four slice rows show it
+    "scale": frame_write("scale", "noise", 4, 0, seed=2, overrides=PPS_SCALE),
     "cycles": cycles,
+    "cycles_late": cycles_late,
 }
 
 
