@@ -81,16 +81,14 @@ First review
      - No traffic at the pins can fill a rate buffer ahead of its decoder,
        because the link fills it at 1.6 Gbit/s and a busy decoder empties it at
        2.04 Gbit/s. The burst run is therefore the peak that the pins allow. It
-       writes four slice rows of a noise picture, which fills every chunk, as
-       one burst of back-to-back line packets at the byte bus's full rate (one
-       word per byte_clk cycle). Both decoders decode as fast as the link
-       lets them. The write falls in the first frame after rst_n, in which
-       scan-out reads its rows at the reset timing and holds its pixel
-       outputs low. See also R2-2.
-     - burst run (64 line packets of 62 words from 2,205 to 81,665 ns, and
-       ``FIGURE slice_cycles`` 717, so each decoder is busy for at most
-       4 x 717 of the write's 6,754 core cycles, about 42%); sign-off power
-       and ir checks and the current-density check on its activity (R2-2)
+       writes a full screen of a noise picture, which fills every chunk, as one
+       burst of back-to-back line packets at the byte bus's full rate (one
+       word per byte_clk cycle), while scan-out shows the frame already in GRAM
+       at its fastest timing with the display on. Both decoders decode as fast
+       as the link lets them. See also R2-2.
+     - burst run (192 line packets of 62 words from 5,903,134 to 6,141,314 ns,
+       with every timing register 0, and ``FIGURE slice_cycles`` 717); sign-off
+       power and ir checks and the current-density check on its activity (R2-2)
    * - DR-7
      - March on all 11 SRAMs at once draws about 130 mW, twice the functional
        SRAM peak.

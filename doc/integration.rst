@@ -214,21 +214,20 @@ Workload
 ~~~~~~~~
 
 Power, IR drop and current density all come from the testbench's burst run,
-over its frame write (2,205 to 81,665 ns): 64 line packets of 62 words sent
-back to back at the byte bus's full rate, in which both decoders decode as
-fast as the link lets them. The link's 1.6 Gbit/s cannot keep two decoders
-of 2.04 Gbit/s each busy (the implementation plan, section "Throughput"), so
-no traffic at the pins can draw more. The burst therefore stands in for the
-specification's peak workload, for the reasons in the design review's row
-DR-6. Its power is placed instance by instance where the run puts it, and is
-not a scaled total.
+over its frame write (5,903,134 to 6,141,314 ns): a full screen of noise, which
+fills every chunk, sent as 192 line packets of 62 words back to back at the byte
+bus's full rate, in which both decoders decode as fast as the link lets them
+and all three GRAM groups are written. Scan-out shows a frame already in GRAM
+throughout, out of sleep and with the display on, at its fastest timing (every
+timing register 0), so its GRAM reads, its datapath, the pixel output registers
+and the pads' core side switch as in the specification's peak workload. The
+link's 1.6 Gbit/s cannot keep two decoders of 2.04 Gbit/s each busy (the
+implementation plan, section "Throughput"), so no traffic at the pins can draw
+more (the design review's row DR-6). Its power is placed instance by instance
+where the run puts it, and is not a scaled total.
 
 The workload leaves out:
 
-* the pixel outputs. The write falls in the first frame after rst_n, in
-  which scan-out reads its rows at the reset timing and holds its pixel
-  outputs low, so scan-out at a faster panel timing and the output pads'
-  switching are not in the figures.
 * MBIST. It runs one GRAM group at a time so that it stays below the
   functional peak, but no power figure of an MBIST run is taken.
 * glitch power, because the activity comes from a run without cell delays.
