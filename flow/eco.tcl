@@ -117,6 +117,45 @@ foreach {leaf_name members} $fall_groups {
 }
 puts "eco: [dict size $fall_groups] leaf buffers of the falling-edge byte registers replaced by inverters on the byte pad's output"
 
+# An earlier repair may have put buffers between te's register and the pad's buffer for the register's
+# other loads. te has no time for them, so the pad's buffer takes the register's output itself, and the
+# buffers keep the other loads. The chain must not invert.
+set te_register NULL
+foreach inst [$block getInsts] {
+    if {[string match {u_core.u_scanout.te_q[$]*} [$inst getName]]} {
+        set te_register $inst
+    }
+}
+if {$te_register eq "NULL"} {
+    error "eco: te's register not found"
+}
+set te_out [[$te_register findITerm Q] getNet]
+set te_drive [[[[$block findInst u_pad_te] findITerm c2p] getNet] getFirstOutput]
+set te_input [[$te_drive getInst] findITerm A]
+set net [$te_input getNet]
+set inversions 0
+set chain {}
+while {$net ne $te_out} {
+    set stage [[$net getFirstOutput] getInst]
+    set master [[$stage getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+        incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+        error "eco: te's pad buffer is fed through $master [$stage getName], not through buffers"
+    }
+    lappend chain [$stage getName]
+    set net [[$stage findITerm A] getNet]
+}
+if {$inversions % 2} {
+    error "eco: the stages between te's register and its pad buffer invert"
+}
+if {[llength $chain]} {
+    lappend moved_nets [[$te_input getNet] getName] [$te_out getName]
+    $te_input disconnect
+    $te_input connect $te_out
+}
+puts "eco: te's pad buffer takes the register's output past [llength $chain] stages"
+
 # The scan outputs' 5.9 ns on core_clk counts from the ideal edge, behind a tree of about 3 ns, so no
 # repair can meet it. They leave this session's repair, and the constraints written out stay as they were.
 set_false_path -to [get_ports {scan_out[*]}]
