@@ -72,7 +72,8 @@ model:
 ci-signoff:
 	$(SIGNOFF) run signoff/alfonsino.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# The whole sign-off of the final layout, then the project's own scripts on it.
+# The whole sign-off of the final layout, then the project's own scripts on it, each of which runs even
+# when an earlier one fails.
 signoff: final
 	$(MAKE) --no-print-directory signoff-only
 
@@ -81,7 +82,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-only:
 	$(SIGNOFF) run signoff/alfonsino.toml $(SIGNOFF_FLAGS) --out build/signoff/alfonsino
-	$(MAKE) --no-print-directory checks CHECKS_STAGE=6_final CHECKS_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory -k checks CHECKS_STAGE=6_final CHECKS_RESULTS=$(ECO_RESULTS)
 
 early: ci-place
 	$(SIGNOFF) run signoff/alfonsino.toml --early $(PLACED_DEF) --out build/signoff/early

@@ -114,10 +114,12 @@ clock-report:
 	exit $$status
 
 # THROUGHPUT
-# The testbench's workload and burst runs print the figure; the bench runs first, so that the figure
-# comes from the RTL as it stands.
-BENCH_LOGS ?= build/bench/workload.log build/bench/burst.log
-throughput: sim
+# The testbench's workload, burst and cycles runs print the figure. The bench runs first, so that the
+# figure comes from the RTL as it stands, and a failing run still leaves its log for the check to judge.
+BENCH_LOGS ?= build/bench/workload.log build/bench/burst.log build/bench/cycles.log build/bench/cycles_late.log
+throughput:
+	rm -f $(BENCH_LOGS)
+	-$(MAKE) --no-print-directory sim
 	$(PYTHON) signoff/throughput.py --limit 760 $(BENCH_LOGS)
 
 # TOP ROUTING LAYER

@@ -6,6 +6,8 @@ from pathlib import Path
 
 FIGURE = re.compile(r"^FIGURE slice_cycles (\d+)\s*$")
 OBSERVED = re.compile(r"^slice_cycles: decoder 0 (\d+), decoder 1 (\d+); bench bounds (\d+) to (\d+) core cycles\s*$")
+# The cycles runs read the largest count after each frame instead, with no bench bounds.
+STEP = re.compile(r"^slice_cycles (after [^:]+): decoder 0 (\d+), decoder 1 (\d+)\s*$")
 
 
 def judge(path, limit):
@@ -13,6 +15,7 @@ def judge(path, limit):
     text = Path(path).read_text(errors="replace")
     figures = []
     observed = []
+    steps = []
     verdict = None
     for line in text.splitlines():
         line = line.strip()
@@ -22,10 +25,14 @@ def judge(path, limit):
             return [f"{path}: cannot read '{line}'"], None
         if match := OBSERVED.match(line):
             observed.append([int(value) for value in match.groups()])
-        elif line.startswith("slice_cycles:"):
+        elif match := STEP.match(line):
+            steps.append((match.group(1), int(match.group(2)), int(match.group(3))))
+        elif line.startswith("slice_cycles:") or line.startswith("slice_cycles after"):
             return [f"{path}: cannot read '{line}'"], None
         if line.startswith("BENCH "):
             verdict = line
+    if steps and not observed:
+        return judge_steps(path, limit, figures, steps, verdict)
     if len(figures) != 1 or len(observed) != 1:
         return [f"{path}: {len(figures)} slice_cycles figures and {len(observed)} observation lines, expected one each"], None
 
@@ -41,6 +48,24 @@ def judge(path, limit):
     if verdict != "BENCH PASS":
         faults.append(f"{path}: the run ended '{verdict or 'without a verdict'}'")
     print(f"{path}: {figure} cycles a slice (decoders {decoder0} and {decoder1}, bench bounds {lower} to {upper})")
+    return faults, figure
+
+
+def judge_steps(path, limit, figures, steps, verdict):
+    """Faults of a cycles run, which reads the counts after each frame."""
+    if len(figures) != 1:
+        return [f"{path}: {len(figures)} slice_cycles figures, expected one"], None
+    figure = figures[0]
+    largest = max(max(decoder0, decoder1) for _, decoder0, decoder1 in steps)
+    faults = []
+    if figure != largest:
+        faults.append(f"{path}: the figure {figure} is not the largest count {largest} of its {len(steps)} readings")
+    for when, decoder0, decoder1 in steps:
+        if max(decoder0, decoder1) > limit:
+            faults.append(f"{path}: {max(decoder0, decoder1)} cycles a slice {when}, over the limit of {limit}")
+    if verdict != "BENCH PASS":
+        faults.append(f"{path}: the run ended '{verdict or 'without a verdict'}'")
+    print(f"{path}: {figure} cycles a slice over {len(steps)} readings")
     return faults, figure
 
 

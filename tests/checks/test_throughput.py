@@ -51,3 +51,28 @@ def test_missing_log_fails(work):
     status, output = run_script("throughput.py", work / "none.log")
     assert status == 1
     assert verdict(output) == "throughput FAIL"
+
+
+def cycles_log(work, readings, figure, last="BENCH PASS"):
+    path = work / "cycles.log"
+    lines = [f"slice_cycles after frame {i}: decoder 0 {a}, decoder 1 {b}" for i, (a, b) in enumerate(readings)]
+    path.write_text("run cycles\n" + "\n".join(lines) + f"\nFIGURE slice_cycles {figure}\n{last}\n")
+    return path
+
+
+def test_cycles_run_within_limit_passes(work):
+    status, output = run_script("throughput.py", cycles_log(work, [(726, 715), (751, 755)], 755))
+    assert status == 0
+    assert verdict(output).startswith("throughput PASS")
+
+
+def test_cycles_run_over_limit_fails(work):
+    status, output = run_script("throughput.py", cycles_log(work, [(726, 715), (758, 771)], 771))
+    assert status == 1
+    assert "771 cycles a slice after frame 1, over the limit of 760" in output
+
+
+def test_cycles_run_figure_below_readings_fails(work):
+    status, output = run_script("throughput.py", cycles_log(work, [(726, 715), (751, 755)], 751))
+    assert status == 1
+    assert "not the largest" in output
