@@ -442,50 +442,50 @@ deselected. In the application both pins are tied low.
      - core_clk
      - scan_in[0]
      - scan_out[0]
-     - 2,840
-     - u_core.u_scanout.h_last_q[8], u_core.u_dec[0].u_decoder.u_recon.hist_q[691]
+     - 2,914
+     - u_core.u_scanout.h_last_q[7], u_core.u_dec[1].u_decoder.u_recon.hist_q[803]
    * - 1
      - core_clk
      - scan_in[1]
      - scan_out[1]
-     - 2,841
-     - u_core.u_dec[0].u_decoder.u_lineprev.win[13], u_core.u_dec[0].u_decoder.u_recon.hist_q[766]
+     - 2,913
+     - u_core.u_dec[0].u_decoder.u_lineprev.win[8], u_core.u_dec[1].u_decoder.u_recon.hist_q[334]
    * - 2
      - core_clk
      - scan_in[2]
      - scan_out[2]
-     - 2,840
-     - u_core.u_dec[0].u_decoder.r_vy_q[0], u_core.u_dec[0].u_decoder.u_recon.hist_q[695]
+     - 2,914
+     - u_core.u_dec[1].u_decoder.u_lineprev.row_q[180], u_core.u_dec[1].u_decoder.u_recon.hist_q[544]
    * - 3
      - core_clk
      - scan_in[3]
      - scan_out[3]
-     - 2,841
-     - u_core.u_dec[0].u_decoder.u_pred.r_hi[52], u_core.u_dec[0].u_decoder.u_recon.hist_q[699]
+     - 2,914
+     - u_core.u_cfg.pps_q[307], u_core.u_dec[1].u_decoder.u_recon.hist_q[490]
    * - 4
      - core_clk
      - scan_in[4]
      - scan_out[4]
-     - 2,840
-     - u_core.u_dec[1].u_decoder.u_recon.hist_q[260], u_core.u_gram_g[2].u_collar_c[1].capture_q[39]
+     - 2,914
+     - u_core.u_dec[1].u_decoder.u_pred.r_mbase[87], u_core.u_gram_g[2].u_arb.din_q[107]
    * - 5
      - core_clk
      - scan_in[5]
      - scan_out[5]
-     - 2,841
-     - u_core.u_dec[1].u_decoder.u_bpsearch.total_q[27], u_core.u_gram_g[2].u_collar_c[1].capture_q[52]
+     - 2,913
+     - u_core.u_merge[0].u_merger.history_q[165], u_core.u_gram_g[2].u_collar_c[1].capture_q[51]
    * - 6
      - core_clk
      - scan_in[6]
      - scan_out[6]
-     - 2,840
-     - u_core.u_merge[1].u_merger.g_entry[1].entry_q[300], u_core.u_gram_g[2].u_arb.capture_q[123]
+     - 2,914
+     - u_core.u_merge[1].u_merger.history_q[39], u_core.u_gram_g[2].u_arb.din_q[126]
    * - 7
      - byte_clk
      - scan_in[7]
      - scan_out[7]
      - 1,313
-     - u_core.u_link.fall_data_q[15], u_core.u_cmdfifo.mem[3][23]
+     - u_core.u_link.fall_data_q[15], u_core.u_cmdfifo.mem[12][4]
 
 The 17 registers that take the byte bus on byte_clk's falling edge stand at the
 start of chain 7, ahead of its rising-edge registers, so that every register
