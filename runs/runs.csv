@@ -30,5 +30,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 033,2026-12-22,e4fff43,6_final (clean rebuild; whole sign-off run stopped at hand-in in the decks; every check that ended passed but the listed routing top-layer item; rtl passes),,,,,,
 034,2026-12-22,b9f5209,6_final (clean rebuild with make signoff; SIGNOFF OPEN with only the listed routing top-layer tool row open; own checks pass),0.075,0.000,0.067,,0,
 035,2026-12-22,b9f5209,release 1.0 (signoff run --release on run 034's build: SIGNOFF FAIL on the listed routing top-layer tool row alone; make views read back every view),0.075,0.000,0.067,,0,
-036,2026-12-23,5a4ecc7,5_1_grt (trial of the ICH, TAP and input-queue repairs on the frozen outline; stopped in detailed routing),0.054,0.000,0.098,,,
+036,2026-12-23,5a4ecc7,5_1_grt (trial of the ICH, TAP and input-queue repairs on the frozen outline; stopped in detailed routing),-0.445,-4.675,0.098,,,
 036,2026-12-23,3244a4c,5_4_eco (every repair; te at -0.008 ns until the ECO script fed te's pad buffer from its register; +0.010 ns after),-0.008,-0.008,0.098,,,
