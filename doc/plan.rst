@@ -390,10 +390,14 @@ the two needs, and utilization sets it:
    * - south pad pitch
      - 107 um, one pitch across the south edge
 
-The starting-utilization check reads the same quantity from the frozen netlist
-and the floorplan's core (52.99% in runs 026 and 027). The floorplan itself holds 53.2%,
-because the flow adds a tie cell for each of the 19,702 constant pins and
-removes synthesis's 11,716 buffers before placement.
+The starting-utilization check reads the same quantity from the synthesized
+netlist and the floorplan's core (52.99% at the freeze, in runs 026 and 027).
+
+The floorplan generator keeps the core side of the freeze, so later repairs are
+placed on the same outline. The repairs of the decoders' ICH update, rate-control
+scale and input queue and of the TAP and MBIST crossing (runs 036 and 037) raise
+the starting utilization to 54.0%, and the check allows one point above the frozen
+53.0%.
 
 Every later RTL change needs a reason from a report, a review or a failing test,
 recorded in runs/.
