@@ -94,8 +94,8 @@ reason = "the pad reset is asserted asynchronously and released through a reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cfg.ack_q", "u_core.u_cmdfifo.rd_gray_q", "u_core.u_cmdfifo.wr_gray_q", "u_core.u_link.err_q", "u_core.u_link.soft_req_q", "u_core.u_mbist.start_ack_q", "u_core.u_mbist.status_tgl_q", "u_core.u_ratebuf[*].marks_done_gray_q", "u_core.u_ratebuf[*].rd_gray_q", "u_core.u_ratebuf[*].req_q", "u_core.u_tap.snap_tgl_q", "u_core.u_tap.start_req_q", "u_core.u_tap.status_seen_q"]
-reason = "Gray-coded FIFO pointers, event toggles, and request and acknowledge handshakes; each bit through a two-stage synchronizer"
+from = ["u_core.u_cfg.ack_q", "u_core.u_cmdfifo.rd_gray_q", "u_core.u_cmdfifo.wr_gray_q", "u_core.u_link.err_q", "u_core.u_link.soft_req_q", "u_core.u_mbist.running_q", "u_core.u_mbist.start_ack_q", "u_core.u_mbist.status_tgl_q", "u_core.u_ratebuf[*].marks_done_gray_q", "u_core.u_ratebuf[*].rd_gray_q", "u_core.u_ratebuf[*].req_q", "u_core.u_tap.snap_tgl_q", "u_core.u_tap.start_req_q", "u_core.u_tap.status_seen_q"]
+reason = "Gray-coded FIFO pointers, event toggles, request and acknowledge handshakes, and the MBIST running level that holds the link; each bit through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
