@@ -5,11 +5,36 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted parasitics reach the timer through a SPEF file, as in the final report.
+# Extracted parasitics reach the timer through a SPEF file, as in the final report. Sign-off times the
+# slow corner with 12% more capacitance than the kit's extraction, so the slow corner reads a copy with
+# the SPEF's capacitance unit scaled to match. With nominal capacitance the repair left deep decoder
+# paths 0.6 ns short of what sign-off measures. The fast corner keeps the extraction as it is: hold is
+# repaired there with its own margin, and a 12% lower capacitance made the repair delay the byte bus's
+# inputs past their setup budget.
+proc corner_spef {spef corner scale} {
+    set copy [file rootname $spef]_$corner.spef
+    set in [open $spef r]
+    set out [open $copy w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+            set line "*C_UNIT $scale PF"
+            incr scaled
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$scaled != 1} {
+        error "eco: $spef has $scaled capacitance unit lines of 1 PF, where one is expected"
+    }
+    read_spef -corner $corner $copy
+}
 proc extract_for_timing {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    read_spef $spef
+    corner_spef $spef slow 1.12
+    corner_spef $spef fast 1
 }
 define_process_corner -ext_model_index 0 X
 extract_for_timing $::env(RESULTS_DIR)/5_4_eco_before.spef

@@ -32,6 +32,17 @@ if {$::env(FLOW_PARASITICS) eq "extract"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $::env(FLOW_REPORTS)/parasitics_${mode}_$corner.spef
     write_spef $spef
+    # Capacitance as sign-off takes it at each corner: 12% over the extraction when slow, 12% under
+    # when fast.
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    set text [read [set in [open $spef r]]]
+    close $in
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+        error "report_stage: $spef has no capacitance unit line of 1 PF"
+    }
+    set out [open $spef w]
+    puts -nonewline $out $text
+    close $out
     read_spef $spef
     file delete $spef
 } else {
