@@ -12,7 +12,7 @@ late-transmission setup of the cycles runs still fails after the mend (771 cycle
 a listed miss in its own run, cycles_late.
 
 Three trial builds on 2026-12-23 judged the repaired RTL at placement, global route and ECO before
-the closing run (run 037). Each ran ``make final`` from an empty build folder. A build of b9f5209's
+the closing runs (runs 037 and 038). Each ran ``make final`` from an empty build folder. A build of b9f5209's
 successor 48b7035 on the same machine gave the reference for the global-route timing.
 
 Outline
@@ -82,5 +82,5 @@ than the flow's own timing (+0.018 ns in the flow, not the worst path in sign-of
 Not checked
 -----------
 
-* The trials ran no sign-off checks; run 037 is the whole sign-off of the repaired design.
+* The trials ran no sign-off checks; runs 037 and 038 are the sign-off runs of the repaired design.
 * Trial 2's shift-mode miss was not followed through routing, since the build was stopped.
