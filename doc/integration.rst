@@ -578,9 +578,10 @@ fast_1p32V_m40C, each written in a timing session of its own.
      - compared with the pinout note; ``make pinout-check`` fails when they
        differ, and ``make pinout-doc`` writes the note again
 
-Release 1.0 (commit b9f5209) built these views with ``make views`` in the
-build of its closing run, run 034, and each read back as in run 032; the
-release record (run 035) lists them.
+``make views`` built these views in the build of run 038 (commit ab6823f), and
+each read back. The timing models stay within 5 ps of the flat layout's
+timing but at rst_n, whose path into the reset synchronizers the models leave
+to the level above (see below).
 
 Notes on the views:
 
