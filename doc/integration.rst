@@ -128,14 +128,14 @@ and Activ fill 1.1 um from every cell's outline. The chip's
 sign-off state, the density rules included, is in the project overview
 (Alfonsino-DDIC, section "Status").
 
-The routed layout of run 034 (commit b9f5209) is shown below with its signal
+The routed layout of run 038 (commit ab6823f) is shown below with its signal
 wiring on Metal3 to Metal5. The second picture draws the worst setup path of
-each mode at the slow corner over the south-west of the core, from the
-sign-off timing reports of the same run, with the launch clock's pins from
-the core_clk pad on. In the func and bist modes it ends inside decoder 1,
-from its variable-length decoder's state register to a rate-control register
-(0.075 ns). In the shift mode it stays inside the first rate buffer's logic
-(6.620 ns). Both pictures come from ``make pictures``.
+each mode at the slow corner, from the sign-off timing reports of the same
+run, with the launch clock's pins from the core_clk pad on. In the func and
+bist modes it stays inside decoder 0's reconstruction stage, from one
+reconstructed-pixel register to another through the ICH history update
+(0.023 ns). In the shift mode it stays inside the second rate buffer's logic
+(5.976 ns). Both pictures come from ``make pictures``.
 
 .. image:: figures/routed.png
    :width: 600
@@ -231,16 +231,15 @@ The workload leaves out:
 * MBIST. It runs one GRAM group at a time so that it stays below the
   functional peak, but no power figure of an MBIST run is taken.
 * glitch power, because the activity comes from a run without cell delays.
-* the pads' own current, which the IR solution does not carry (88.90 mW of
-  the 90.34 mW is solved).
+* the pads' own current, which the IR solution does not carry (94.50 mW of
+  the 103.70 mW is solved).
 
 Power is computed at the typical corner (typ_1p20V_25C).
 
-Results of run 034
+Results of run 038
 ~~~~~~~~~~~~~~~~~~
 
-The figures below come from the closing sign-off run of commit b9f5209 (run
-034) and the current-density check that ``make signoff`` runs after it, as
+The figures below come from the sign-off run of commit ab6823f (run 038) and the current-density check that ``make signoff`` runs after it, as
 ``make power-report`` writes them into ``build/power/summary.txt``. Power at
 the burst's activity, in mW:
 
@@ -254,49 +253,49 @@ the burst's activity, in mW:
      - Leakage
      - Total
    * - clock network
-     - 7.135
-     - 9.958
+     - 7.628
+     - 10.303
      - 0.002
-     - 17.096
+     - 17.933
    * - SRAMs (11)
-     - 13.410
+     - 13.627
      - 0.040
      - 0.015
-     - 13.465
+     - 13.682
    * - pads
-     - 0.183
-     - 1.225
+     - 1.118
+     - 8.104
      - 0.000
-     - 1.408
+     - 9.222
    * - sequential cells
-     - 36.881
-     - 2.508
+     - 39.116
+     - 2.648
      - 0.015
-     - 39.403
+     - 41.779
    * - combinational cells
-     - 4.872
-     - 14.070
-     - 0.022
-     - 18.964
+     - 5.306
+     - 15.758
+     - 0.023
+     - 21.088
    * - total
-     - 62.481
-     - 27.802
-     - 0.053
-     - 90.337
+     - 66.795
+     - 36.854
+     - 0.055
+     - 103.704
 
 The sign-off power step's own log holds only its count of annotated pins. The
 split by kind is summed from its instance table, with the clock network and
 the sequential cells taken from the groups that its clock step lists, and it
 equals the sign-off figures. The clock network is the cells that drive a
 clock net (buffers, inverters and clock gates), while a flop's clock pin
-counts with the flop. The 90.34 mW lie well under the plan's first estimate
-of about 140 mW, most of all in the SRAMs (13.5 mW against about 88 mW).
+counts with the flop. The 103.70 mW lie well under the plan's first estimate
+of about 140 mW, most of all in the SRAMs (13.7 mW against about 88 mW).
 
 Static IR drop, at the workload's power and at 1.25 times it. The second is
 scaled from the first, because static drop in a resistive grid is linear in
 its current. The specification's limit is 2% at 1.25 times the peak power,
 and the sign-off bar (``ir_drop_pct`` in the locked limits) is the same
-limit at 1.0 times, 1.6% or 19.2 mV. The drop analysis solves 88.90 mW, the
+limit at 1.0 times, 1.6% or 19.2 mV. The drop analysis solves 94.50 mW, the
 total without the pads' own power:
 
 .. list-table::
@@ -310,19 +309,19 @@ total without the pads' own power:
      - % at 1.25x (limit 2.0)
      - Worst node
    * - VDD
-     - 6.55 mV
-     - 0.546
-     - 8.19 mV
-     - 0.683
-     - a top-level cell at (2615, 3315) um among u_gram_g[2].u_arb's cells,
-       14 um from bank u_gram_g[1].u_bank_c[1]
+     - 7.03 mV
+     - 0.586
+     - 8.79 mV
+     - 0.732
+     - a clock buffer of merger 0 at (2731, 1501) um among u_merge[1]'s
+       cells, 474 um from bank u_gram_g[0].u_bank_c[2]
    * - VSS
-     - 5.18 mV
-     - 0.432
-     - 6.48 mV
-     - 0.540
-     - u_gram_g[1].u_arb, a cell at (2888, 1845) um in the bank strip under
-       bank u_gram_g[0].u_bank_c[2], 115 um below it
+     - 5.35 mV
+     - 0.445
+     - 6.68 mV
+     - 0.557
+     - a fanout buffer at (2457, 2661) um among u_gram_g[1].u_collar_c[1]'s
+       cells, 35 um from bank u_gram_g[1].u_bank_c[1]
 
 Current density at 1.25 times the workload's currents, the worst wire or via
 of each layer over both rails, as a share of the technology LEF's DC limit.
@@ -337,42 +336,41 @@ The limit is 70%:
      - Margin
      - Where
    * - Metal1
-     - 32.8%
-     - 37.2%
-     - VDD rail, 0.44 um, where it ends in the east ring at y = 472.5 um
+     - 32.3%
+     - 37.7%
+     - VDD rail, 0.44 um, where it ends in the east ring at y = 480 um
    * - Via1 to Via4
-     - 2.5%
-     - 67.5%
+     - 2.7%
+     - 67.3%
      - VDD, one 10-cut stack at (395, 805) um
    * - Metal2, Metal3
      - 2.4%, 0.5%
      - 67.6%, 69.5%
      - VDD, beside the Metal1 rail above
    * - Metal4
-     - 2.8%
-     - 67.2%
+     - 3.0%
+     - 67.0%
      - VSS, 4.42 um on rate buffer 0's supply pin at (469, 1200) um
    * - Metal5
      - 2.9%
      - 67.1%
      - VDD, 3 um bank strap at (795, 1988) um
    * - TopVia1
-     - 1.8%
-     - 68.2%
+     - 1.9%
+     - 68.1%
      - VDD, 4 cuts at (395, 805) um
    * - TopMetal1
-     - 39.6%
-     - 30.4%
+     - 42.2%
+     - 27.8%
      - VDD, 2 um wide at (4128 to 4134, 863) um, beside the east pad
-       u_pad_vdd_e1, outside the core ring. The same piece at the west pad
-       u_pad_vdd_w1, at (289 to 295, 963) um, takes 36.3%
+       u_pad_vdd_e1, outside the core ring
    * - TopVia2
-     - 4.9%
-     - 65.1%
+     - 5.3%
+     - 64.7%
      - VDD, 10 cuts at (337, 753) um, in the ring by the west pads
    * - TopMetal2
-     - 6.2%
-     - 63.8%
+     - 6.6%
+     - 63.4%
      - VDD, 5 um strap end at (387 to 395, 753) um
 
 The maps show the worst node of each 22 um tile at the workload's power, on
@@ -382,14 +380,14 @@ one colour scale for both rails. The black bars are the rail's pads.
    :width: 500
    :alt: VDD static drop map
 
-   VDD static drop of run 034 (commit b9f5209) at the burst's power,
+   VDD static drop of run 038 (commit ab6823f) at the burst's power,
    generated by ``make power-report``.
 
 .. figure:: figures/ir_vss.png
    :width: 500
    :alt: VSS static drop map
 
-   VSS static drop of run 034 (commit b9f5209) at the burst's power,
+   VSS static drop of run 038 (commit ab6823f) at the burst's power,
    generated by ``make power-report``.
 
 Margins
@@ -397,19 +395,19 @@ Margins
 
 The grid holds every limit with room:
 
-* The worst drop, on VDD, is 0.68% at 1.25 times the power against the
-  specification's 2%, and 0.55% at 1.0 times against the sign-off bar of
-  1.6%. The burst's power could grow about 2.9 times before either is
+* The worst drop, on VDD, is 0.73% at 1.25 times the power against the
+  specification's 2%, and 0.59% at 1.0 times against the sign-off bar of
+  1.6%. The burst's power could grow about 2.7 times before either is
   reached.
-* The drop peaks in the middle of the bank field, not in the south band. The
-  band has the denser TopMetal2 straps and lies next to four of the five pad
+* The drop peaks in the middle of the die, not in the south band. The band
+  has the denser TopMetal2 straps and lies next to four of the five pad
   pairs, while the field is fed over the 100 um TopMetal2 pitch and the
   single north pair.
-* The worst current density is 39.6% of the LEF limit against 70%, on the
-  short TopMetal1 pieces at the east and west VDD pads (39.6% and 36.3%).
-  Every other wire and via stays at or under 32.8%, the figure of the Metal1
-  rails where they end in the east ring. The currents could grow about 1.8
-  times before the limit is reached.
+* The worst current density is 42.2% of the LEF limit against 70%, on the
+  short TopMetal1 piece at the east VDD pad. Every other wire and via stays
+  at or under 32.3%, the figure of the Metal1 rails where they end in the
+  east ring. The currents could grow about 1.6 times before the limit is
+  reached.
 
 ``make current-density`` writes the per-layer figures into
 ``build/checks/current_density/current_density.log`` (about 70 s and 1.1 GB
@@ -508,9 +506,8 @@ core_clk at its functional 85 MHz:
 5. Send the configuration, a PPS and a full frame before the display is turned
    on again, because the GRAM holds the march pattern.
 
-On the final netlist of run 034 (commit b9f5209, release 1.0), as on that of
-run 031, all eight chains shift a pattern from scan_in to scan_out with the
-lengths above (21,196 flops), and the testbench's mbist_jtag run passes:
+On the final netlist of run 038 (commit ab6823f), all eight chains shift a
+pattern from scan_in to scan_out with the lengths above (21,709 flops), and the testbench's mbist_jtag run passes:
 MBIST_STATUS reads 0x6000 at the end, and MBIST is done within 128,707 core
 cycles, within 1% of 128,000. Both are the project's own checks (scan
 shift and netlist MBIST).
