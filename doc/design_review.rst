@@ -210,8 +210,8 @@ Second review
        by instance, with the IR limit kept at 1.6%. The current-density check
        takes the segment currents of that same IR solution and scales them by
        1.25.
-     - burst run; sign-off power check (90.35 mW in run 027) and ir check
-       (0.55% on VDD, 0.43% on VSS); current-density check (worst 39.6% of
+     - burst run; sign-off power check (103.70 mW in run 038) and ir check
+       (0.59% on VDD, 0.45% on VSS); current-density check (worst 42.2% of
        the LEF limit)
    * - R2-3
      - One CRC error drops a line, the line count shifts, and every later slice
