@@ -1,5 +1,5 @@
 038 Sign-off of the repaired design: SIGNOFF OPEN with two listed rows
-=====================================================================
+======================================================================
 
 The build folder of run 037 (a clean checkout of 4a17499) was advanced to commit ab6823f, whose
 only changes to what the layout reads are the ECO script (slow-corner capacitance as sign-off takes
