@@ -75,6 +75,7 @@
       "+test=burst",
       "+test=partial",
       "+test=mbist_jtag",
+      "+test=mbist_status",
       "+test=ich",
       "+test=scale",
       "+test=cycles",

@@ -1188,6 +1188,123 @@ module alfonsino_tb;
     if (mbist !== 16'd0) fail($sformatf("MBIST status %h after the run that rst_n cut, expected 0", mbist));
   endtask
 
+  // MBIST STATUS ACROSS RST_N AND PAUSES OF JTAG_TCK
+  // Every read below comes at least two jtag_tck periods and 20 ns after rst_n falls, or
+  // after the word last changes, so the specification fixes its value.
+  localparam logic [15:0] MBIST_RUNNING = {1'b1, 15'd0};
+  localparam logic [15:0] MBIST_PASSED = {1'b0, 1'b1, 1'b1, 13'd0};
+  localparam real RESET_HOLD = 10000.0;
+  localparam real FIRST_READ = 600.0;
+  localparam real READ_SPACING = 2500.0;
+  localparam int PAUSE_CYCLES = 131000;     // past the latest end of a run, 1% over 128,000
+  int status_reads = 0;
+
+  // One DR scan of MBIST_STATUS, with IR already 1001.
+  task automatic expect_mbist(input logic [15:0] wanted, input string when);
+    logic [127:0] data;
+    tap_data(16, '0, data);
+    status_reads++;
+    if (data[15:0] !== wanted) fail($sformatf("MBIST_STATUS %h %s, expected %h", data[15:0], when, wanted));
+  endtask
+
+  task automatic start_and_read();
+    start_mbist();
+    tap_instruction(IR_MBIST_STATUS);
+    expect_mbist(MBIST_RUNNING, "after the start");
+  endtask
+
+  // rst_n falls delay ns after the last scan and stays low for 10 us, while jtag_tck runs on in
+  // Run-Test/Idle. A read starts 0.6 us after the fall, then one every 2.5 us until rst_n rises,
+  // and one more three jtag_tck cycles after the rise.
+  task automatic reset_with_reads(input real delay, input string label);
+    realtime fall_at;
+    realtime rise_at;
+    realtime next_read;
+    fall_at = $realtime + delay;
+    rise_at = fall_at + RESET_HOLD;
+    fork
+      begin
+        #(delay) assert_rst();
+        #(RESET_HOLD) release_rst();
+      end
+      begin
+        next_read = fall_at + FIRST_READ;
+        while (next_read < rise_at) begin
+          while ($realtime < next_read) tck_move(1'b0);
+          expect_mbist(16'd0, $sformatf("%s, read started %0.2f us after rst_n fell", label,
+                                        ($realtime - fall_at) / 1000.0));
+          next_read += READ_SPACING;
+        end
+        while ($realtime < rise_at) tck_move(1'b0);
+        repeat (3) tck_move(1'b0);
+        expect_mbist(16'd0, $sformatf("%s, read started %0.2f us after rst_n rose", label,
+                                      ($realtime - rise_at) / 1000.0));
+      end
+    join
+  endtask
+
+  // jtag_tck rests low in Run-Test/Idle from the last scan on. rst_n is low for four core
+  // cycles, and the next scan starts 0.6 us after it fell.
+  task automatic reset_tck_stopped(input real delay);
+    realtime fall_at;
+    start_and_read();
+    #(delay) assert_rst();
+    fall_at = $realtime;
+    #(4.0 * core_period) release_rst();
+    #(fall_at + FIRST_READ - $realtime);
+    expect_mbist(16'd0, $sformatf("with jtag_tck stopped %0.1f ns before rst_n fell", delay));
+  endtask
+
+  // jtag_tck stops low across the end of a run, after idle_cycles in Run-Test/Idle, and
+  // the first two scans after the pause must show done and pass.
+  task automatic pause_across_end(input int idle_cycles);
+    start_and_read();
+    repeat (idle_cycles) tck_move(1'b0);
+    tck_park();
+    #(PAUSE_CYCLES * core_period);
+    expect_mbist(MBIST_PASSED, $sformatf("in the first scan after a pause (%0d cycles in Run-Test/Idle before it)",
+                                         idle_cycles));
+    expect_mbist(MBIST_PASSED, $sformatf("in the second scan after a pause (%0d cycles in Run-Test/Idle before it)",
+                                         idle_cycles));
+  endtask
+
+  task automatic run_mbist_status();
+    real running_delays [7] = '{137.3, 221.9, 306.2, 389.7, 473.1, 558.6, 642.4};
+    real stopped_delays [5] = '{143.7, 1046.3, 2513.9, 4811.5, 9377.2};
+    real passed_delays [2] = '{189.4, 526.1};
+    int errors_before;
+
+    tap_instruction(IR_MBIST_STATUS);
+    expect_mbist(16'd0, "after power-on");
+
+    // rst_n during a run, jtag_tck running
+    errors_before = errors;
+    foreach (running_delays[i]) begin
+      start_and_read();
+      reset_with_reads(running_delays[i], $sformatf("rst_n %0.1f ns after the last scan of a run", running_delays[i]));
+    end
+    $display("rst_n during a run with jtag_tck running: %0d resets, %0d errors", $size(running_delays),
+             errors - errors_before);
+
+    // rst_n during a run, jtag_tck stopped
+    errors_before = errors;
+    foreach (stopped_delays[i]) reset_tck_stopped(stopped_delays[i]);
+    $display("rst_n during a run with jtag_tck stopped: %0d resets, %0d errors", $size(stopped_delays),
+             errors - errors_before);
+
+    // end of a run during a pause of jtag_tck, then rst_n after the run
+    foreach (passed_delays[i]) begin
+      errors_before = errors;
+      pause_across_end(10 * i);
+      $display("run ended during a pause after %0d idle cycles: %0d errors", 10 * i, errors - errors_before);
+      errors_before = errors;
+      reset_with_reads(passed_delays[i], $sformatf("rst_n %0.1f ns after the last scan of a passed run",
+                                                   passed_delays[i]));
+      $display("rst_n after a passed run: %0d errors", errors - errors_before);
+    end
+    $display("%0d MBIST_STATUS reads", status_reads);
+  endtask
+
   // WATCHDOG
   // Each limit is about half again the run's simulated time when it passes.
   initial begin
@@ -1196,6 +1313,7 @@ module alfonsino_tb;
     case (test_name)
       "burst": limit_ms = 20.0;
       "mbist_jtag": limit_ms = 20.0;
+      "mbist_status": limit_ms = 5.0;
       default: limit_ms = 15.0;
     endcase
     #(limit_ms * 1.0e6 - 1.0);
@@ -1209,7 +1327,8 @@ module alfonsino_tb;
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     $display("run %s, core_clk period %0.3f ns", test_name, core_period);
-    load_cases();
+    // the MBIST status run sends no traffic and has no case files
+    if (test_name != "mbist_status") load_cases();
     power_on();
     case (test_name)
       "workload": run_frame_write(12);
@@ -1220,6 +1339,7 @@ module alfonsino_tb;
       "cycles_late": run_cycles_late();
       "partial": run_partial();
       "mbist_jtag": run_mbist_jtag();
+      "mbist_status": run_mbist_status();
       default: fail({"unknown run ", test_name});
     endcase
     if (pixel_errors > 10) $display("%0d pixel errors in all", pixel_errors);

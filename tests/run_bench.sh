@@ -16,7 +16,7 @@ read_list() {
 }
 RTL=$(read_list "d['files']")
 BENCH=$(read_list "d['bench']['files']")
-RUNS="${*:-workload burst partial mbist_jtag ich scale cycles cycles_late}"
+RUNS="${*:-workload burst partial mbist_jtag mbist_status ich scale cycles cycles_late}"
 
 # Verilator needs a name on every instance of a user primitive, which the kit's
 # cell models leave out, so the cells that the RTL uses are copied here with names.
