@@ -17,6 +17,7 @@
     "rtl/link.sv",
     "rtl/mbist.sv",
     "rtl/mbist_collar.sv",
+    "rtl/mbist_status.sv",
     "rtl/merger.sv",
     "rtl/ratebuf.sv",
     "rtl/reset_sync.sv",

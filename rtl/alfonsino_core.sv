@@ -144,8 +144,6 @@ module alfonsino_core #(
   logic              mbist_done;
   logic              mbist_pass;
   logic [10:0]       mbist_fail;
-  logic              mbist_status_tgl;
-  logic              mbist_status_ack;
   logic              scanout_idle;
 
   // TAP
@@ -161,8 +159,6 @@ module alfonsino_core #(
     .mbist_done       (mbist_done),
     .mbist_pass       (mbist_pass),
     .mbist_fail       (mbist_fail),
-    .mbist_status_tgl (mbist_status_tgl),
-    .mbist_status_ack (mbist_status_ack),
     .snap_req_tgl     (snap_req_tgl),
     .status_snap      (status_snap)
   );
@@ -192,9 +188,7 @@ module alfonsino_core #(
     .running       (mbist_running),
     .done          (mbist_done),
     .pass          (mbist_pass),
-    .fail          (mbist_fail),
-    .status_tgl    (mbist_status_tgl),
-    .status_ack    (mbist_status_ack)
+    .fail          (mbist_fail)
   );
 
   // LINK

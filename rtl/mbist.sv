@@ -26,12 +26,10 @@ module mbist #(
   input  logic [10:0] collar_fail,
 
   // STATUS
-  output logic        running,       // published word, held until status_ack echoes status_tgl
+  output logic        running,       // status word, one field changing at a time
   output logic        done,
   output logic        pass,
-  output logic [10:0] fail,
-  output logic        status_tgl,
-  input  logic        status_ack     // from the TAP, jtag_tck domain
+  output logic [10:0] fail
 );
 
   // START HANDSHAKE
@@ -281,39 +279,25 @@ module mbist #(
   assign cmd_checker   = cmd_checker_q;
 
   // STATUS WORD
-  // The TAP takes running, done, pass and fail as one word. A word is published
-  // with a toggle once the TAP has echoed the previous one, and again even when
-  // nothing has changed, so that a TAP reset alone is soon followed by a fresh
-  // copy. These registers run on core_clk, because the engine's gated clock
-  // stops on the edge that sets done.
-  logic        status_ack_sync;
-  logic        status_tgl_q;
-  logic [13:0] status_q;
+  // On core_clk, because the engine's gated clock stops on the edge that sets done
+  logic [13:0] status_word;
 
-  sync_2ff #(.WIDTH(1)) u_status_ack_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (status_ack),
-    .q     (status_ack_sync)
+  mbist_status u_status (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .running    (running_q),
+    .done       (done_q),
+    .pass       (pass_q),
+    .fail       (collar_fail),
+    .word       (status_word)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      status_tgl_q <= 1'b0;
-      status_q     <= '0;
-    end else if (status_ack_sync == status_tgl_q) begin
-      status_tgl_q <= ~status_tgl_q;
-      status_q     <= {running_q, done_q, pass_q, collar_fail};
-    end
-  end
-
   // STATUS
-  assign hold       = running_q;
-  assign clear_req  = clear_req_q;
-  assign running    = status_q[13];
-  assign done       = status_q[12];
-  assign pass       = status_q[11];
-  assign fail       = status_q[10:0];
-  assign status_tgl = status_tgl_q;
+  assign hold      = running_q;
+  assign clear_req = clear_req_q;
+  assign running   = status_word[13];
+  assign done      = status_word[12];
+  assign pass      = status_word[11];
+  assign fail      = status_word[10:0];
 
 endmodule

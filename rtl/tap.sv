@@ -9,12 +9,10 @@ module tap (
   // MBIST, core_clk domain
   output logic         mbist_start_req,
   input  logic         mbist_start_ack,
-  input  logic         mbist_running,     // status word, held from mbist_status_tgl until acknowledged
+  input  logic         mbist_running,     // status word, one field changing at a time
   input  logic         mbist_done,
   input  logic         mbist_pass,
   input  logic [10:0]  mbist_fail,
-  input  logic         mbist_status_tgl,
-  output logic         mbist_status_ack,
 
   // STATUS SNAPSHOT, core_clk domain
   output logic         snap_req_tgl,
@@ -100,35 +98,22 @@ module tap (
     end
   end
 
-  // MBIST HANDSHAKES
-  logic start_ack_sync;
-  logic status_tgl_sync;
+  // MBIST SYNCHRONIZERS
+  // The core changes one field of the status word at a time, so the fields that
+  // one jtag_tck edge samples belong to one word. pass is shown only with done,
+  // because the core settles it before done rises.
+  logic        start_ack_sync;
+  logic [13:0] status_sync;
+  logic [13:0] status_word;
 
-  sync_2ff #(.WIDTH(2)) u_mbist_sync (
+  sync_2ff #(.WIDTH(15)) u_mbist_sync (
     .clk   (jtag_tck),
     .rst_n (jtag_trst_n),
-    .d     ({mbist_start_ack, mbist_status_tgl}),
-    .q     ({start_ack_sync, status_tgl_sync})
+    .d     ({mbist_start_ack, mbist_running, mbist_done, mbist_pass, mbist_fail}),
+    .q     ({start_ack_sync, status_sync})
   );
 
-  // MBIST STATUS
-  // The word is loaded whole when its toggle arrives and echoed back as the
-  // acknowledge. The core holds it until then, so done, pass and fail are
-  // always read from the same core cycle.
-  logic        status_seen_q;
-  logic [13:0] status_q;
-
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
-    if (!jtag_trst_n) begin
-      status_seen_q <= 1'b0;
-      status_q      <= '0;
-    end else if (status_tgl_sync != status_seen_q) begin
-      status_seen_q <= status_tgl_sync;
-      status_q      <= {mbist_running, mbist_done, mbist_pass, mbist_fail};
-    end
-  end
-
-  assign mbist_status_ack = status_seen_q;
+  assign status_word = {status_sync[13:12], status_sync[11] & status_sync[12], status_sync[10:0]};
 
   // DATA REGISTERS
   // status_snap is held stable by its owner after each request toggle and is
@@ -150,7 +135,7 @@ module tap (
     if (state_q == CAPTURE_DR) begin
       case (ir_q)
         IR_IDCODE:       dr_q[31:0] <= IDCODE_VALUE;
-        IR_MBIST_STATUS: dr_q[15:0] <= {status_q[13:11], 2'b00, status_q[10:0]};
+        IR_MBIST_STATUS: dr_q[15:0] <= {status_word[13:11], 2'b00, status_word[10:0]};
         IR_STATUS:       dr_q       <= status_snap;
         default:         dr_q[0]    <= 1'b0;
       endcase

@@ -94,7 +94,7 @@ reason = "the pad reset is asserted asynchronously and released through a reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cfg.ack_q", "u_core.u_cmdfifo.rd_gray_q", "u_core.u_cmdfifo.wr_gray_q", "u_core.u_link.err_q", "u_core.u_link.soft_req_q", "u_core.u_mbist.running_q", "u_core.u_mbist.start_ack_q", "u_core.u_mbist.status_tgl_q", "u_core.u_ratebuf[*].marks_done_gray_q", "u_core.u_ratebuf[*].rd_gray_q", "u_core.u_ratebuf[*].req_q", "u_core.u_tap.snap_tgl_q", "u_core.u_tap.start_req_q", "u_core.u_tap.status_seen_q"]
+from = ["u_core.u_cfg.ack_q", "u_core.u_cmdfifo.rd_gray_q", "u_core.u_cmdfifo.wr_gray_q", "u_core.u_link.err_q", "u_core.u_link.soft_req_q", "u_core.u_mbist.running_q", "u_core.u_mbist.start_ack_q", "u_core.u_ratebuf[*].marks_done_gray_q", "u_core.u_ratebuf[*].rd_gray_q", "u_core.u_ratebuf[*].req_q", "u_core.u_tap.snap_tgl_q", "u_core.u_tap.start_req_q"]
 reason = "Gray-coded FIFO pointers, event toggles, request and acknowledge handshakes, and the MBIST running level that holds the link; each bit through a two-stage synchronizer"
 
 [[crossing]]
@@ -103,9 +103,9 @@ from = ["u_core.u_ratebuf[*].pub_ptr_q", "u_core.u_ratebuf[*].pub_abort_q", "u_c
 reason = "the published pointer, its abort mark and epoch are held in byte_clk registers and taken by core_clk only when the synchronized request toggle arrives"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_core.u_mbist.status_q"]
-reason = "the MBIST status word (running, done, pass and fail) is held in core_clk registers from its toggle until the TAP's echo of it returns, and jtag_tck loads it whole only when the synchronized toggle arrives"
+scheme = "synchroniser"
+from = ["u_core.u_mbist.u_status.running_q", "u_core.u_mbist.u_status.done_q", "u_core.u_mbist.u_status.pass_q", "u_core.u_mbist.u_status.fail_q"]
+reason = "the MBIST status word, each bit through a two-stage synchronizer into jtag_tck; the core changes one field at a time, four core_clk cycles apart (longer than the 10 ns crossing bound), and never changes pass or fail while done is set, so one jtag_tck edge samples a word the core held, and the TAP shows pass only with done"
 
 [[crossing]]
 scheme = "qualified"

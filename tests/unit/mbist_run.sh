@@ -19,7 +19,7 @@ MODELS="$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
 VERILATOR="verilator --binary --timing -j 4 -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps $OUT/kit.vlt"
 
 UNIT="tests/unit/mbist_tb.sv tests/unit/mbist_stuck_gram.sv tests/unit/mbist_stuck_ratebuf.sv
-  rtl/mbist.sv rtl/mbist_collar.sv rtl/sram_gram.sv rtl/sram_ratebuf.sv rtl/sync_2ff.sv rtl/clock_gate.sv"
+  rtl/mbist.sv rtl/mbist_collar.sv rtl/mbist_status.sv rtl/sram_gram.sv rtl/sram_ratebuf.sv rtl/sync_2ff.sv rtl/clock_gate.sv"
 passed=0
 failed=0
 

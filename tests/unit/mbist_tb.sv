@@ -26,7 +26,6 @@ module mbist_tb;
   logic        done;
   logic        pass;
   logic [10:0] fail;
-  logic        status_tgl;
   int          errors;
 
   initial begin
@@ -55,9 +54,7 @@ module mbist_tb;
     .running       (running),
     .done          (done),
     .pass          (pass),
-    .fail          (fail),
-    .status_tgl    (status_tgl),
-    .status_ack    (status_tgl)
+    .fail          (fail)
   );
 
   // MEMORIES AND COLLARS
@@ -280,6 +277,8 @@ module mbist_tb;
     @(posedge clk);
     check("done", 32'(done), 32'd1);
     check("hold dropped", 32'(hold), 32'd0);
+    check("running with done", 32'(running), 32'd1);
+    repeat (4) @(posedge clk);
     check("running", 32'(running), 32'd0);
     check("clear requests", 32'(clear_count), 32'd1);
     check("accesses before idle", 32'(access_before_idle), 32'd0);
