@@ -853,9 +853,26 @@ reads 0 until the first snapshot after the reset.
      - fail, one sticky bit for each macro: bit 3 g + c for GRAM group g,
        bank c, and bit 9 + k for rate buffer k
 
-MBIST_STATUS is a copy of the core's status word, which the TAP takes whole at
-most 0.6 us after it changes. The bits of one read therefore belong to one
-moment, and a read with done set shows the run's final pass and fail bits.
+MBIST_STATUS shows the core's MBIST status word. Each bit crosses to jtag_tck
+through its own two-stage synchronizer, and the core changes one field at a
+time, at least four core_clk cycles apart:
+
+* at the start of a run, running rises, then done falls, then pass and fail are
+  cleared;
+* during a run, fail bits are set as macros fail;
+* at the end, pass and fail take their final values, then done rises, then
+  running falls.
+
+Capture-DR shows the word as it stood 10 ns before the rising jtag_tck edge that
+entered Select-DR, two edges earlier. Every Capture-DR at least two jtag_tck
+periods and 10 ns after a change of the word therefore shows it (0.21 us at
+10 MHz), whether or not jtag_tck ran before the scan. A read taken while a
+field changes shows that field before or after the change. pass reads 1 only
+with done, so a read with done set shows the run's final pass and fail bits.
+
+rst_n clears the word. Every Capture-DR at least two jtag_tck periods and 20 ns
+after rst_n falls reads 0 until MBIST is started again. A read closer to the fall
+can show some bits of the word from before the reset.
 
 Memory BIST
 -----------
@@ -909,9 +926,7 @@ for the current slice, never an older one. The two decoders never write the
 same address.
 
 Every row of a complete slice is in GRAM at most 800 core_clk cycles after its
-sixteenth line has taken effect. The decoder has then started the slice, because
-a rate buffer holds fewer than its 480 words, and it ends within its 760 cycles,
-after which the merger's queue of at most two rows is written.
+sixteenth line has taken effect.
 
 Scan-out may read a row that a decoder is rewriting. That is allowed, and the
 panel can then show a frame made of old and new rows. The host avoids it by
@@ -993,7 +1008,6 @@ domain is in reset is ignored, also after the reset ends, and STATUS reads 0
 during it. A request is made at the falling jtag_tck edge in Update-DR
 (also in Update-IR for the STATUS snapshot), where IEEE 1149.1 updates. A
 request made in the first core_clk cycle after the core domain leaves reset may be
-taken or ignored, and every later one is taken. Two requests of one kind less than
-0.6 us apart count as one, the first. After a
+taken or ignored, and every later one is taken. After a
 soft reset the host waits at least 1 us before the next
 burst's 8 idle cycles, to leave time for the core side to finish.
