@@ -13,8 +13,6 @@ module tap_tb;
   logic         start_ack;
   int           start_count;
   logic         snap_tgl;
-  logic         status_tgl;
-  logic         status_ack;
   logic         running = 1'b0;
   logic         done = 1'b0;
   logic         pass = 1'b0;
@@ -34,8 +32,6 @@ module tap_tb;
     .mbist_done      (done),
     .mbist_pass      (pass),
     .mbist_fail      (fail),
-    .mbist_status_tgl (status_tgl),
-    .mbist_status_ack (status_ack),
     .snap_req_tgl    (snap_tgl),
     .status_snap     (snap)
   );
@@ -48,7 +44,6 @@ module tap_tb;
     logic request_before;
     request_before = 1'b0;
     start_ack = 1'b0;
-    status_tgl = 1'b0;
     start_count = 0;
     ack_enabled = 1'b1;
     forever begin
@@ -59,9 +54,6 @@ module tap_tb;
       request_before = (start_req === 1'b1);
       if (ack_enabled) begin
         start_ack = start_req;
-      end
-      if (status_ack === status_tgl) begin
-        status_tgl = ~status_tgl;
       end
     end
   end
