@@ -867,8 +867,9 @@ Capture-DR shows the word as it stood 10 ns before the rising jtag_tck edge that
 entered Select-DR, two edges earlier. Every Capture-DR at least two jtag_tck
 periods and 10 ns after a change of the word therefore shows it (0.21 us at
 10 MHz), whether or not jtag_tck ran before the scan. A read taken while a
-field changes shows that field before or after the change. pass reads 1 only
-with done, so a read with done set shows the run's final pass and fail bits.
+field changes shows each of its bits before or after the change. pass reads 1
+only with done, so a read with done set shows the run's final pass and fail
+bits.
 
 rst_n clears the word. Every Capture-DR at least two jtag_tck periods and 20 ns
 after rst_n falls reads 0 until MBIST is started again. A read closer to the fall
