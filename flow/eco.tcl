@@ -4,6 +4,108 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# ROUTE MARKERS
+# Extraction refuses a short, and the router's mending step can leave one where more nets meet than
+# there are tracks, beside a rate buffer's pins. While a short is left, the nets of every marker lose
+# their wires and are routed again around the rest of the route. A marker that comes back on the same
+# net also takes the nets of the cells and macro pins within 12 um, so that the router can share out
+# the pins' tracks anew. A short left after three rounds stops the stage, and other markers are left
+# to the DRC deck.
+proc route_markers {block {kind *}} {
+    set marked {}
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} {
+        return $marked
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach group [$category getMarkerCategories] {
+        if {![string match $kind [$group getName]]} {
+            continue
+        }
+        foreach marker [$group getMarkers] {
+            set box [$marker getBBox]
+            set place [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+            set nets 0
+            foreach source [$marker getSources] {
+                if {[$source getTypeName] eq "dbNet" && [$source getSigType] in {SIGNAL CLOCK}} {
+                    dict set marked [$source getName] $place
+                    incr nets
+                }
+            }
+            if {$nets == 0} {
+                error "eco: a [$group getName] marker at $place names no signal net"
+            }
+        }
+    }
+    return $marked
+}
+# The signal nets of the cells within reach of a place, and of the pins of a macro within reach.
+proc nets_near {block x y {reach_um 4}} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach_um * $dbu)}]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $px - $reach || [$box xMin] > $px + $reach
+            || [$box yMax] < $py - $reach || [$box yMin] > $py + $reach} {
+            continue
+        }
+        set block_pins [[$inst getMaster] isBlock]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {$block_pins} {
+                set pin [$iterm getBBox]
+                if {[$pin xMax] < $px - $reach || [$pin xMin] > $px + $reach
+                    || [$pin yMax] < $py - $reach || [$pin yMin] > $py + $reach} {
+                    continue
+                }
+            }
+            dict set nets [$net getName] 1
+        }
+    }
+    return [dict keys $nets]
+}
+set seen_markers {}
+for {set round 0} {$round < 3} {incr round} {
+    set marked [route_markers $block]
+    if {![dict size [route_markers $block Short]]} {
+        break
+    }
+    set reroute [dict keys $marked]
+    dict for {name place} $marked {
+        if {[dict exists $seen_markers $name]} {
+            lappend reroute {*}[nets_near $block {*}$place 12]
+        }
+        dict set seen_markers $name 1
+    }
+    set reroute [lsort -unique $reroute]
+    puts "eco: route markers on [dict size $marked] nets ([dict keys $marked]), [llength $reroute] nets routed again"
+    remove_fillers
+    global_route -start_incremental
+    foreach name $reroute {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_markers_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+    if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+        source $::env(POST_DETAIL_ROUTE_TCL)
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+}
+if {[dict size [route_markers $block Short]]} {
+    error "eco: shorts left after three rounds: [route_markers $block Short]"
+}
+puts "eco: no short left; other route markers, which the DRC deck judges: [route_markers $block]"
+
 # PARASITICS
 # Extracted parasitics reach the timer through a SPEF file, as in the final report. Sign-off times the
 # slow corner with 12% more capacitance than the kit's extraction, so the slow corner reads a copy with
@@ -275,27 +377,6 @@ proc wiring_faults {block} {
         error "eco: check_wiring found $count faults on no net that this script could read"
     }
     return $faults
-}
-proc nets_near {block x y} {
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {4 * $dbu}]
-    set px [expr {round($x * $dbu)}]
-    set py [expr {round($y * $dbu)}]
-    set nets {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $px - $reach || [$box xMin] > $px + $reach
-            || [$box yMax] < $py - $reach || [$box yMin] > $py + $reach} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set nets [$net getName] 1
-            }
-        }
-    }
-    return [dict keys $nets]
 }
 set seen_faults {}
 for {set round 0} {$round < 3} {incr round} {
