@@ -4,13 +4,83 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# RATE BUFFER PINS
+# The rate buffers are turned so that all their pins, 0.51 um apart, face east. Where one net reaches
+# several pins (the A and B BIST addresses and enables, a group of BIST data inputs), the router joined
+# them by a Metal2 wire along the pin edge, across the tracks that the pins between them leave by, and
+# left a short or a spacing fault there that no further round cleared. Each of those pins after the
+# first gets a buffer of its own, 12 um out from its pin, so that every pin is reached from outside.
+set dbu [$block getDbUnitsPerMicron]
+set split {}
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict lappend pins [$net getName] $iterm
+        }
+    }
+    dict for {name iterms} $pins {
+        if {[llength $iterms] < 2} {
+            continue
+        }
+        dict set split $name 1
+        foreach iterm [lrange $iterms 1 end] {
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+            if {[$pin xMax] >= [$box xMax]} {
+                set x [expr {$x + 12}]
+            } elseif {[$pin xMin] <= [$box xMin]} {
+                set x [expr {$x - 12}]
+            } elseif {[$pin yMax] >= [$box yMax]} {
+                set y [expr {$y + 12}]
+            } else {
+                set y [expr {$y - 12}]
+            }
+            set name_plain [string map {\\[ [ \\] ]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set pattern [string map {[ \\[ ] \\]} $name_plain]
+            set load [get_pins -quiet $pattern]
+            if {[llength $load] != 1} {
+                error "eco: [llength $load] pins match $pattern"
+            }
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $load -location [list $x $y] \
+                -buffer_name pin_split -net_name pin_split
+        }
+    }
+}
+detailed_placement
+foreach name [dict keys $split] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "eco: [dict size $split] nets on several rate-buffer pins split by buffers"
+if {[dict size $split]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_pins_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+    if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+        source $::env(POST_DETAIL_ROUTE_TCL)
+    }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
 # ROUTE MARKERS
-# Extraction refuses a short, and the router's mending step can leave one where more nets meet than
-# there are tracks, beside a rate buffer's pins. While a short is left, the nets of every marker lose
-# their wires and are routed again around the rest of the route. A marker that comes back on the same
-# net also takes the nets of the cells and macro pins within 12 um, so that the router can share out
-# the pins' tracks anew. A short left after three rounds stops the stage, and other markers are left
-# to the DRC deck.
+# Extraction refuses a short, and the router can leave a short or a spacing fault on Metal2 beside a
+# rate buffer's turned pins, where more nets meet than there are tracks. The nets of every marker then
+# lose their wires and are routed again around the rest of the route, with vias allowed inside the
+# macro's Metal2 pins so that they can leave on Metal3. A marker that comes back on the same net also
+# takes the nets of the cells and macro pins within 12 um. Shorts are mended before the first
+# extraction, every marker after the repair's route, and a marker left after three rounds stops the
+# stage.
 proc route_markers {block {kind *}} {
     set marked {}
     set category [$block findMarkerCategory DRC]
@@ -70,41 +140,41 @@ proc nets_near {block x y {reach_um 4}} {
     }
     return [dict keys $nets]
 }
-set seen_markers {}
-for {set round 0} {$round < 3} {incr round} {
-    set marked [route_markers $block]
-    if {![dict size [route_markers $block Short]]} {
-        break
-    }
-    set reroute [dict keys $marked]
-    dict for {name place} $marked {
-        if {[dict exists $seen_markers $name]} {
-            lappend reroute {*}[nets_near $block {*}$place 12]
+proc mend_markers {block kind} {
+    set seen {}
+    for {set round 0} {$round < 3} {incr round} {
+        set marked [route_markers $block]
+        if {![dict size [route_markers $block $kind]]} {
+            break
         }
-        dict set seen_markers $name 1
-    }
-    set reroute [lsort -unique $reroute]
-    puts "eco: route markers on [dict size $marked] nets ([dict keys $marked]), [llength $reroute] nets routed again"
-    remove_fillers
-    global_route -start_incremental
-    foreach name $reroute {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set reroute [dict keys $marked]
+        dict for {name place} $marked {
+            if {[dict exists $seen $name]} {
+                lappend reroute {*}[nets_near $block {*}$place 12]
+            }
+            dict set seen $name 1
+        }
+        set reroute [lsort -unique $reroute]
+        puts "eco: route markers on [dict size $marked] nets ([dict keys $marked]), [llength $reroute] nets routed again"
+        global_route -start_incremental
+        foreach name $reroute {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_markers_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS) \
+            -via_in_pin_bottom_layer Metal2 -via_in_pin_top_layer Metal2
+        if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+            source $::env(POST_DETAIL_ROUTE_TCL)
         }
     }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_markers_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-    if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
-        source $::env(POST_DETAIL_ROUTE_TCL)
+    if {[dict size [route_markers $block $kind]]} {
+        error "eco: route markers left after three rounds: [route_markers $block]"
     }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
 }
-if {[dict size [route_markers $block Short]]} {
-    error "eco: shorts left after three rounds: [route_markers $block Short]"
-}
-puts "eco: no short left; other route markers, which the DRC deck judges: [route_markers $block]"
+mend_markers $block Short
 
 # PARASITICS
 # Extracted parasitics reach the timer through a SPEF file, as in the final report. Sign-off times the
@@ -356,7 +426,8 @@ if {[dict size $touched]} {
 # A wiring fault that the router leaves (a loop, an open or a dead end, which its markers do not count)
 # costs its net the wire, and the net is routed again. A fault that comes back on the same net after a
 # round takes the wires of the nets on the cells around it too, so that the router has room to route
-# the net another way.
+# the net another way. These rounds keep the vias to Metal1 pins inside the pins: a ring on Metal1 beside
+# a decoder cell's pin came back three times from the router's stub beside the pin.
 proc wiring_faults {block} {
     utl::teeStringBegin
     set count [check_wiring -verbose]
@@ -401,16 +472,18 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS) \
+        -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1
     if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
         source $::env(POST_DETAIL_ROUTE_TCL)
     }
 }
+mend_markers $block *
 set faults_left [check_wiring]
 if {$faults_left > 0} {
     error "eco: $faults_left wiring faults left after three rounds"
 }
-puts "eco: no wiring fault left"
+puts "eco: no wiring fault and no route marker left"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
