@@ -210,8 +210,8 @@ Second review
        by instance, with the IR limit kept at 1.6%. The current-density check
        takes the segment currents of that same IR solution and scales them by
        1.25.
-     - burst run; sign-off power check (103.70 mW in run 038) and ir check
-       (0.59% on VDD, 0.45% on VSS); current-density check (worst 42.2% of
+     - burst run; sign-off power check (101.91 mW in run 039) and ir check
+       (0.56% on VDD, 0.44% on VSS); current-density check (worst 41.7% of
        the LEF limit)
    * - R2-3
      - One CRC error drops a line, the line count shifts, and every later slice

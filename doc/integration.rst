@@ -128,14 +128,16 @@ and Activ fill 1.1 um from every cell's outline. The chip's
 sign-off state, the density rules included, is in the project overview
 (Alfonsino-DDIC, section "Status").
 
-The routed layout of run 038 (commit ab6823f) is shown below with its signal
-wiring on Metal3 to Metal5. The second picture draws the worst setup path of
-each mode at the slow corner, from the sign-off timing reports of the same
-run, with the launch clock's pins from the core_clk pad on. In the func and
-bist modes it stays inside decoder 0's reconstruction stage, from one
-reconstructed-pixel register to another through the ICH history update
-(0.023 ns). In the shift mode it stays inside the second rate buffer's logic
-(5.976 ns). Both pictures come from ``make pictures``.
+The routed layout of run 039 (commit 197eeb0) is shown below with its signal
+wiring on Metal3 to Metal5, from ``make pictures``. The second picture is
+still run 038's (commit ab6823f): it draws the worst setup path of each mode
+at the slow corner, and the picture script stops on run 039's slack items,
+whose text it cannot read once a path misses. In run 038 the func and bist
+paths stayed inside decoder 0's reconstruction stage (0.023 ns) and the shift
+path inside the second rate buffer's logic (5.976 ns). Run 039's worst paths
+are byte_data[13] to its falling-edge register (-0.450 ns) in the func and
+bist modes, and rst_n to the link's queue registers (-0.020 ns recovery) in
+the shift mode.
 
 .. image:: figures/routed.png
    :width: 600
@@ -231,15 +233,15 @@ The workload leaves out:
 * MBIST. It runs one GRAM group at a time so that it stays below the
   functional peak, but no power figure of an MBIST run is taken.
 * glitch power, because the activity comes from a run without cell delays.
-* the pads' own current, which the IR solution does not carry (94.50 mW of
-  the 103.70 mW is solved).
+* the pads' own current, which the IR solution does not carry (92.70 mW of
+  the 101.91 mW is solved).
 
 Power is computed at the typical corner (typ_1p20V_25C).
 
-Results of run 038
+Results of run 039
 ~~~~~~~~~~~~~~~~~~
 
-The figures below come from the sign-off run of commit ab6823f (run 038) and the current-density check that ``make signoff`` runs after it, as
+The figures below come from the sign-off run of commit 197eeb0 (run 039) and the current-density check that ``make signoff`` runs after it, as
 ``make power-report`` writes them into ``build/power/summary.txt``. Power at
 the burst's activity, in mW:
 
@@ -253,10 +255,10 @@ the burst's activity, in mW:
      - Leakage
      - Total
    * - clock network
-     - 7.628
-     - 10.303
+     - 6.913
+     - 10.513
      - 0.002
-     - 17.933
+     - 17.428
    * - SRAMs (11)
      - 13.627
      - 0.040
@@ -264,38 +266,38 @@ the burst's activity, in mW:
      - 13.682
    * - pads
      - 1.118
-     - 8.104
+     - 8.103
      - 0.000
-     - 9.222
+     - 9.221
    * - sequential cells
-     - 39.116
-     - 2.648
+     - 39.105
+     - 2.352
      - 0.015
-     - 41.779
+     - 41.473
    * - combinational cells
-     - 5.306
-     - 15.758
+     - 5.329
+     - 14.758
      - 0.023
-     - 21.088
+     - 20.110
    * - total
-     - 66.795
-     - 36.854
+     - 66.092
+     - 35.765
      - 0.055
-     - 103.704
+     - 101.913
 
 The sign-off power step's own log holds only its count of annotated pins. The
 split by kind is summed from its instance table, with the clock network and
 the sequential cells taken from the groups that its clock step lists, and it
 equals the sign-off figures. The clock network is the cells that drive a
 clock net (buffers, inverters and clock gates), while a flop's clock pin
-counts with the flop. The 103.70 mW lie well under the plan's first estimate
+counts with the flop. The 101.91 mW lie well under the plan's first estimate
 of about 140 mW, most of all in the SRAMs (13.7 mW against about 88 mW).
 
 Static IR drop, at the workload's power and at 1.25 times it. The second is
 scaled from the first, because static drop in a resistive grid is linear in
 its current. The specification's limit is 2% at 1.25 times the peak power,
 and the sign-off bar (``ir_drop_pct`` in the locked limits) is the same
-limit at 1.0 times, 1.6% or 19.2 mV. The drop analysis solves 94.50 mW, the
+limit at 1.0 times, 1.6% or 19.2 mV. The drop analysis solves 92.70 mW, the
 total without the pads' own power:
 
 .. list-table::
@@ -309,19 +311,19 @@ total without the pads' own power:
      - % at 1.25x (limit 2.0)
      - Worst node
    * - VDD
-     - 7.03 mV
-     - 0.586
-     - 8.79 mV
-     - 0.732
-     - a clock buffer of merger 0 at (2731, 1501) um among u_merge[1]'s
-       cells, 474 um from bank u_gram_g[0].u_bank_c[2]
+     - 6.73 mV
+     - 0.561
+     - 8.41 mV
+     - 0.701
+     - a clock leaf buffer at (2569, 1924) um among decoder 0's cells, 36 um
+       from bank u_gram_g[0].u_bank_c[1]
    * - VSS
-     - 5.35 mV
-     - 0.445
-     - 6.68 mV
-     - 0.557
-     - a fanout buffer at (2457, 2661) um among u_gram_g[1].u_collar_c[1]'s
-       cells, 35 um from bank u_gram_g[1].u_bank_c[1]
+     - 5.32 mV
+     - 0.443
+     - 6.65 mV
+     - 0.554
+     - a clock buffer at (2151, 2661) um among u_gram_g[1].u_collar_c[1]'s
+       cells, 36 um from bank u_gram_g[1].u_bank_c[1]
 
 Current density at 1.25 times the workload's currents, the worst wire or via
 of each layer over both rails, as a share of the technology LEF's DC limit.
@@ -336,20 +338,20 @@ The limit is 70%:
      - Margin
      - Where
    * - Metal1
-     - 32.3%
-     - 37.7%
-     - VDD rail, 0.44 um, where it ends in the east ring at y = 480 um
+     - 36.6%
+     - 33.4%
+     - VDD rail, 0.44 um, where it ends in the east ring at y = 896 um
    * - Via1 to Via4
-     - 2.7%
-     - 67.3%
+     - 2.6%
+     - 67.4%
      - VDD, one 10-cut stack at (395, 805) um
    * - Metal2, Metal3
-     - 2.4%, 0.5%
-     - 67.6%, 69.5%
+     - 2.7%, 0.6%
+     - 67.3%, 69.4%
      - VDD, beside the Metal1 rail above
    * - Metal4
-     - 3.0%
-     - 67.0%
+     - 2.9%
+     - 67.1%
      - VSS, 4.42 um on rate buffer 0's supply pin at (469, 1200) um
    * - Metal5
      - 2.9%
@@ -360,17 +362,17 @@ The limit is 70%:
      - 68.1%
      - VDD, 4 cuts at (395, 805) um
    * - TopMetal1
-     - 42.2%
-     - 27.8%
+     - 41.7%
+     - 28.3%
      - VDD, 2 um wide at (4128 to 4134, 863) um, beside the east pad
        u_pad_vdd_e1, outside the core ring
    * - TopVia2
-     - 5.3%
-     - 64.7%
+     - 5.2%
+     - 64.8%
      - VDD, 10 cuts at (337, 753) um, in the ring by the west pads
    * - TopMetal2
-     - 6.6%
-     - 63.4%
+     - 6.4%
+     - 63.6%
      - VDD, 5 um strap end at (387 to 395, 753) um
 
 The maps show the worst node of each 22 um tile at the workload's power, on
@@ -380,14 +382,14 @@ one colour scale for both rails. The black bars are the rail's pads.
    :width: 500
    :alt: VDD static drop map
 
-   VDD static drop of run 038 (commit ab6823f) at the burst's power,
+   VDD static drop of run 039 (commit 197eeb0) at the burst's power,
    generated by ``make power-report``.
 
 .. figure:: figures/ir_vss.png
    :width: 500
    :alt: VSS static drop map
 
-   VSS static drop of run 038 (commit ab6823f) at the burst's power,
+   VSS static drop of run 039 (commit 197eeb0) at the burst's power,
    generated by ``make power-report``.
 
 Margins
@@ -395,17 +397,17 @@ Margins
 
 The grid holds every limit with room:
 
-* The worst drop, on VDD, is 0.73% at 1.25 times the power against the
-  specification's 2%, and 0.59% at 1.0 times against the sign-off bar of
-  1.6%. The burst's power could grow about 2.7 times before either is
+* The worst drop, on VDD, is 0.70% at 1.25 times the power against the
+  specification's 2%, and 0.56% at 1.0 times against the sign-off bar of
+  1.6%. The burst's power could grow about 2.8 times before either is
   reached.
 * The drop peaks in the middle of the die, not in the south band. The band
   has the denser TopMetal2 straps and lies next to four of the five pad
   pairs, while the field is fed over the 100 um TopMetal2 pitch and the
   single north pair.
-* The worst current density is 42.2% of the LEF limit against 70%, on the
+* The worst current density is 41.7% of the LEF limit against 70%, on the
   short TopMetal1 piece at the east VDD pad. Every other wire and via stays
-  at or under 32.3%, the figure of the Metal1 rails where they end in the
+  at or under 36.6%, the figure of the Metal1 rails where they end in the
   east ring. The currents could grow about 1.6 times before the limit is
   reached.
 
@@ -441,49 +443,49 @@ deselected. In the application both pins are tied low.
      - scan_in[0]
      - scan_out[0]
      - 2,914
-     - u_core.u_scanout.h_last_q[7], u_core.u_dec[1].u_decoder.u_recon.hist_q[803]
+     - u_core.u_scanout.vs_end_q[7], u_core.u_dec[1].u_decoder.u_recon.hist_q[509]
    * - 1
      - core_clk
      - scan_in[1]
      - scan_out[1]
      - 2,913
-     - u_core.u_dec[0].u_decoder.u_lineprev.win[8], u_core.u_dec[1].u_decoder.u_recon.hist_q[334]
+     - u_core.u_dec[1].u_decoder.u_lineprev.row_q[392], u_core.u_dec[1].u_decoder.u_recon.hist_q[639]
    * - 2
      - core_clk
      - scan_in[2]
      - scan_out[2]
      - 2,914
-     - u_core.u_dec[1].u_decoder.u_lineprev.row_q[180], u_core.u_dec[1].u_decoder.u_recon.hist_q[544]
+     - u_core.u_dec[1].u_decoder.u_lineprev.row_q[838], u_core.u_dec[1].u_decoder.u_recon.hist_q[795]
    * - 3
      - core_clk
      - scan_in[3]
      - scan_out[3]
      - 2,914
-     - u_core.u_cfg.pps_q[307], u_core.u_dec[1].u_decoder.u_recon.hist_q[490]
+     - u_core.u_dec[0].u_decoder.u_vld.full_q[11], u_core.u_dec[1].u_decoder.u_recon.hist_q[821]
    * - 4
      - core_clk
      - scan_in[4]
      - scan_out[4]
      - 2,914
-     - u_core.u_dec[1].u_decoder.u_pred.r_mbase[87], u_core.u_gram_g[2].u_arb.din_q[107]
+     - u_core.u_dec[1].u_decoder.u_bpsearch.table_q[146], u_core.u_gram_g[2].u_collar_c[1].capture_q[36]
    * - 5
      - core_clk
      - scan_in[5]
      - scan_out[5]
      - 2,913
-     - u_core.u_merge[0].u_merger.history_q[165], u_core.u_gram_g[2].u_collar_c[1].capture_q[51]
+     - u_core.u_dec[0].u_decoder.u_bpsearch.back_q[228], u_core.u_gram_g[2].u_collar_c[1].capture_q[51]
    * - 6
      - core_clk
      - scan_in[6]
      - scan_out[6]
      - 2,914
-     - u_core.u_merge[1].u_merger.history_q[39], u_core.u_gram_g[2].u_arb.din_q[126]
+     - u_core.u_merge[1].u_merger.g_entry[0].entry_q[114], u_core.u_gram_g[2].u_arb.din_q[124]
    * - 7
      - byte_clk
      - scan_in[7]
      - scan_out[7]
      - 1,313
-     - u_core.u_link.fall_data_q[15], u_core.u_cmdfifo.mem[12][4]
+     - u_core.u_link.fall_data_q[15], u_core.u_cmdfifo.mem[6][30]
 
 The 17 registers that take the byte bus on byte_clk's falling edge stand at the
 start of chain 7, ahead of its rising-edge registers, so that every register
@@ -506,7 +508,7 @@ core_clk at its functional 85 MHz:
 5. Send the configuration, a PPS and a full frame before the display is turned
    on again, because the GRAM holds the march pattern.
 
-On the final netlist of run 038 (commit ab6823f), all eight chains shift a
+On the final netlist of run 039 (commit 197eeb0), all eight chains shift a
 pattern from scan_in to scan_out with the lengths above (21,709 flops), and the testbench's mbist_jtag run passes:
 MBIST_STATUS reads 0x6000 at the end, and MBIST is done within 128,707 core
 cycles, within 1% of 128,000. Both are the project's own checks (scan
@@ -575,10 +577,11 @@ fast_1p32V_m40C, each written in a timing session of its own.
      - compared with the pinout note; ``make pinout-check`` fails when they
        differ, and ``make pinout-doc`` writes the note again
 
-``make views`` built these views in the build of run 038 (commit ab6823f), and
-each read back. The timing models stay within 5 ps of the flat layout's
-timing but at rst_n, whose path into the reset synchronizers the models leave
-to the level above (see below).
+``make views`` built these views in the build of run 039 (commit 197eeb0), and
+each read back. In run 038's build the timing models stayed within 5 ps of the
+flat layout's timing but at rst_n, whose path into the reset synchronizers the
+models leave to the level above (see below); that comparison was not repeated
+for run 039.
 
 Notes on the views:
 

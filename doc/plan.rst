@@ -395,7 +395,7 @@ netlist and the floorplan's core (52.99% at the freeze, in runs 026 and 027).
 
 The floorplan generator keeps the core side of the freeze, so later repairs are
 placed on the same outline. The repairs of the decoders' ICH update, rate-control
-scale and input queue and of the TAP and MBIST crossing (runs 036 to 038) raise
+scale and input queue and of the TAP and MBIST crossings (runs 036 to 039) raise
 the starting utilization to 54.0%, and the check allows one point above the frozen
 53.0%.
 

@@ -34,3 +34,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036,2026-12-23,3244a4c,5_4_eco (every repair; te at -0.008 ns until the ECO script fed te's pad buffer from its register; +0.010 ns after),-0.008,-0.008,0.098,,,
 037,2026-12-23,4a17499,6_final (clean rebuild with make signoff; stopped in the decks after slack failed at -0.596 ns with sign-off's 1.12 slow-corner capacitance and one MBIST crossing was unlisted; every other check that ended passed),-0.596,-10.890,,,,
 038,2026-12-23,ab6823f,6_final (run 037's build advanced to ab6823f: ECO with sign-off's slow-corner capacitance; SIGNOFF OPEN with the top-layer tool row and the listed throughput miss of cycles_late; own checks pass but throughput),0.023,0.000,0.084,,0,3209570
+039,2026-12-23,197eeb0,6_final (clean build of 197eeb0 with make signoff: MBIST status crossing repaired; ECO buffers the extra rate-buffer pins of shared BIST nets and mends route markers; SIGNOFF FAIL on slack (byte_data[13] -0.450 ns func/bist slow; rst_n recovery -0.020 ns shift slow) and DRC density M2Fil.h; own checks pass but throughput),-0.450,-0.450,0.083,,2,3220912
