@@ -314,6 +314,40 @@ foreach {leaf_name members} $fall_groups {
 }
 puts "eco: [dict size $fall_groups] leaf buffers of the falling-edge byte registers replaced by inverters on the byte pad's output"
 
+# The route's hold repair padded the byte bus for the falling-edge registers' old clock, four stages
+# behind the pad, and left up to 3.6 ns of delay cells on their branches. With one stage left that delay
+# only costs setup (rising-edge data meets the falling edge half a byte_clk period later), so the buffers
+# and delay cells that feed one such register alone leave again, and the hold repair below puts back what
+# the new clock needs.
+set old_padding {}
+foreach inst [$block getInsts] {
+    if {![string match {u_core.u_link.fall_*} [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        set driver [$net getFirstOutput]
+        if {$loads != 1 || $driver eq "NULL"} {
+            break
+        }
+        set stage [$driver getInst]
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$stage getMaster] getName]]} {
+            break
+        }
+        lappend old_padding [$stage getName]
+        set net [[$stage findITerm A] getNet]
+    }
+}
+# The nets of the cells taken out count as touched below, as every removed cell's nets do.
+if {[llength $old_padding]} {
+    remove_buffers {*}$old_padding
+}
+puts "eco: [llength $old_padding] delay cells taken off the falling-edge byte registers' branches"
+
 # An earlier repair may have put buffers between te's register and the pad's buffer for the register's
 # other loads. te has no time for them, so the pad's buffer takes the register's output itself, and the
 # buffers keep the other loads. The chain must not invert.
@@ -358,9 +392,8 @@ puts "eco: te's pad buffer takes the register's output past [llength $chain] sta
 set_false_path -to [get_ports {scan_out[*]}]
 
 # SETUP REPAIR BY MODE
-# Setup is repaired in the sign-off modes that time core_clk at its own period. With test_mode free the
-# timer also saw paths through the test bypasses that no mode times. Shift mode clocks at 50 ns and
-# needs no repair.
+# Setup is repaired in each sign-off mode, with that mode's case analysis. With test_mode free the timer
+# also saw paths through the test bypasses that no mode times.
 set bist_enables [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
 if {[llength $bist_enables] != 13} {
     error "eco: [llength $bist_enables] BIST enable pins found, where the nine banks and two rate buffers have 13"
@@ -377,6 +410,46 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verb
 report_worst_slack -max
 unset_case_analysis $bist_enables
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# In shift mode rst_n reaches the byte_clk registers' reset pins through the test bypass of their reset
+# synchronizer, a path that the functional modes do not time; the 10 ns bound from core_clk to byte_clk
+# leaves it 4.1 ns behind rst_n's 5.9 ns input delay. Setup and recovery are repaired once more under the
+# sign-off constraints of shift mode, read from the source. Redefining a clock drops every exception
+# that names it, so the route's constraints are read again afterwards, and the stage stops unless the
+# constraints written out then equal those from before.
+proc eco_constraints {path} {
+    write_sdc -no_timestamp $path
+    set in [open $path r]
+    set lines [lsort -unique [split [read $in] \n]]
+    close $in
+    return $lines
+}
+set flow_constraints [eco_constraints $::env(REPORTS_DIR)/5_4_eco_flow.sdc]
+set ::SIGNOFF_MODE shift
+read_sdc $::env(ECO_CONSTRAINTS)
+unset ::SIGNOFF_MODE
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {scan_out[*]}]
+puts "eco: setup and recovery repair in shift mode"
+report_clock_properties
+report_worst_slack -max
+report_checks -path_delay max -from [get_ports rst_n] -format full -digits 3
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+report_worst_slack -max
+unset_case_analysis [get_ports {test_mode scan_en}]
+# A port delay read again with -add_delay keeps the larger of the two, so shift mode's go first.
+foreach clock {core_clk byte_clk jtag_tck pix_clk} {
+    foreach edge {{} -clock_fall} {
+        unset_input_delay -clock $clock {*}$edge [all_inputs]
+        unset_output_delay -clock $clock {*}$edge [all_outputs]
+    }
+}
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set_false_path -to [get_ports {scan_out[*]}]
+if {[eco_constraints $::env(REPORTS_DIR)/5_4_eco_restored.sdc] ne $flow_constraints} {
+    error "eco: the constraints read back after the shift-mode repair differ from the route's"
+}
+puts "eco: the route's constraints are back"
 
 # HOLD REPAIR
 # Hold stays with test_mode and scan_en free, so that the shift paths are repaired with the rest.
@@ -493,6 +566,12 @@ extract_for_timing $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# The byte bus's worst setup and hold paths in func mode, where its input delays on both edges apply.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts "eco: byte bus in func mode"
+report_checks -path_delay max -from [get_ports {byte_data[*] byte_valid}] -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -from [get_ports {byte_data[*] byte_valid}] -group_path_count 3 -format full_clock_expanded -digits 3
+unset_case_analysis [get_ports {test_mode scan_en}]
 file mkdir $::env(ECO_RESULTS)
 write_db $::env(ECO_RESULTS)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(ECO_RESULTS)/5_route.sdc
