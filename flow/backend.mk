@@ -35,8 +35,8 @@ $(BACKEND_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb
 STAMP_INPUTS_cts   = flow/cts_repair.tcl flow/backend_config.mk
 STAMP_INPUTS_grt   = flow/route_prepare.tcl flow/fastroute.tcl
 STAMP_INPUTS_route = tools/route_finish.tcl
-STAMP_INPUTS_eco   = flow/eco.tcl
-STAMP_INPUTS_fill  = flow/fill.drc flow/fill_activ.py flow/fill_merge.py flow/fill_density.py
+STAMP_INPUTS_eco   = flow/eco.tcl $(FLOW_SDC)
+STAMP_INPUTS_fill  = flow/fill.drc flow/fill_activ.py flow/fill_region.py flow/fill_merge.py flow/fill_density.py
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(STAMP_DIR)/cts.sha
 	$(BACKEND_ORFS_CMD) do-cts
@@ -70,7 +70,7 @@ ECO_RESULTS = $(BACKEND_LAYOUT_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
 
 $(ECO_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_route.odb $(STAMP_DIR)/eco.sha
 	$(BACKEND_ORFS_CMD) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_RESULTS=$(abspath $(ECO_RESULTS))
+		ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_CONSTRAINTS=$(abspath $(FLOW_SDC))
 
 eco: $(ECO_RESULTS)/5_route.odb
 	$(call STAGE_TIMING,5_4_eco,$<,extract)
@@ -99,8 +99,13 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_DEF) $(SEAL_RING)
 # for each half of the die), Activ fills outside every cell, and the fill joins the design's top cell.
 # GatPoly is not filled (its density passes). The stage ends with its own account of the coverage that
 # the fill gave; the kit's density deck, run by the sign-off command, judges it.
+# Where the pattern fill leaves an 800 um window of a lower metal under 30%, the free area there is
+# filled as well (fill_region.py). Metal2 and Metal3 need it: over the decoders their windows read
+# from 24.35% and 26.96% after the pattern fill, while those of Metal1, Metal4 and Metal5 read 30.27%
+# and more (the density account in run 040's record).
 LOWER_METALS = Metal1 Metal2 Metal3 Metal4 Metal5
 TOP_METALS   = TopMetal1 TopMetal2
+REGION_FILL  = Metal2 Metal3
 FILL_PARTS   = $(foreach layer,$(LOWER_METALS),$(layer)_west $(layer)_east) $(TOP_METALS)
 FILL_DIR     = $(BACKEND_DIR)/fill
 
@@ -116,8 +121,15 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds $(STAMP_DIR)/fill.sha
 	wait
 	for part in $(FILL_PARTS); do grep -q 'Total elapsed' $(FILL_DIR)/$$part.log || { tail -5 $(FILL_DIR)/$$part.log; exit 1; }; done
 	grep -q '^activ fill: ' $(FILL_DIR)/Activ.log || { tail -5 $(FILL_DIR)/Activ.log; exit 1; }
+	for layer in $(REGION_FILL); do \
+		$(GDS_CMD) -r flow/fill_region.py -rd design=$(abspath $<) -rd layer=$$layer -rd top=$(DESIGN_NAME) \
+			-rd fills="$(abspath $(FILL_DIR))/$${layer}_west.gds $(abspath $(FILL_DIR))/$${layer}_east.gds" \
+			-rd output=$(abspath $(FILL_DIR))/$${layer}_region.gds > $(FILL_DIR)/$${layer}_region.log 2>&1 & \
+	done; \
+	wait
+	for layer in $(REGION_FILL); do grep '^region fill: .* windows under' $(FILL_DIR)/$${layer}_region.log || { tail -5 $(FILL_DIR)/$${layer}_region.log; exit 1; }; done
 	$(GDS_CMD) -r flow/fill_merge.py -rd design=$(abspath $<) -rd top=$(DESIGN_NAME) -rd output=$(abspath $(FILL_DIR))/merged.gds \
-		-rd fills="$(foreach part,$(FILL_PARTS) Activ,$(abspath $(FILL_DIR))/$(part).gds)"
+		-rd fills="$(foreach part,$(FILL_PARTS) Activ $(addsuffix _region,$(REGION_FILL)),$(abspath $(FILL_DIR))/$(part).gds)"
 	$(GDS_CMD) -r flow/fill_density.py -rd gds=$(abspath $(FILL_DIR))/merged.gds -rd report=$(abspath $(FILL_DIR))/density.rpt
 	mv $(FILL_DIR)/merged.gds $@
 
