@@ -122,9 +122,9 @@ if not near.is_empty():
 fill = db.Layout()
 fill.dbu = layout.dbu
 fill_top = fill.create_cell(top)  # noqa: F821
-piece_cell = fill.create_cell(f"{layer}_FILL_R")  # noqa: F821
-piece_cell.shapes(fill.layer(number, 22)).insert(pieces)
 if pieces.count():
+    piece_cell = fill.create_cell(f"{layer}_FILL_R")  # noqa: F821
+    piece_cell.shapes(fill.layer(number, 22)).insert(pieces)
     fill_top.insert(db.CellInstArray(piece_cell.cell_index(), db.Trans()))
 area = pieces.area() / um / um
 for line in lines:
