@@ -210,7 +210,7 @@ Second review
        by instance, with the IR limit kept at 1.6%. The current-density check
        takes the segment currents of that same IR solution and scales them by
        1.25.
-     - burst run; sign-off power check (101.91 mW in run 039) and ir check
+     - burst run; sign-off power check (101.91 mW in run 040) and ir check
        (0.56% on VDD, 0.44% on VSS); current-density check (worst 41.7% of
        the LEF limit)
    * - R2-3
