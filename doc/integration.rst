@@ -135,9 +135,10 @@ sign-off state, the density rules included, is in the project overview
 The routed layout of run 040 (commit c93ddfa) is shown below with its signal
 wiring on Metal3 to Metal5, from ``make pictures``, and after it the worst
 setup path of each mode at the slow corner: te's output (+0.295 ns) in the
-func and bist modes, and rst_n's recovery into the link's queue registers
-through the byte_clk reset bypass (+0.186 ns against the 10 ns bound) in the
-shift mode.
+func and bist modes, and a path inside the second rate buffer's logic
+(+5.727 ns at 50 ns) in the shift mode. Recovery paths are not drawn; the
+worst, +0.186 ns, is rst_n into the link's queue registers through the
+byte_clk reset bypass in the shift mode, against the 10 ns bound.
 
 .. image:: figures/routed.png
    :width: 600
