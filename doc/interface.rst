@@ -863,8 +863,9 @@ time, at least four core_clk cycles apart:
 * at the end, pass and fail take their final values, then done rises, then
   running falls.
 
-Capture-DR shows the word as it stood 10 ns before the rising jtag_tck edge that
-entered Select-DR, two edges earlier. Every Capture-DR at least two jtag_tck
+Capture-DR shows each bit of the word as it stood at the rising jtag_tck edge
+that entered Select-DR, two edges earlier, where a bit that changed in the 10 ns
+before that edge can show either value. Every Capture-DR at least two jtag_tck
 periods and 10 ns after a change of the word therefore shows it (0.21 us at
 10 MHz), whether or not jtag_tck ran before the scan. A read taken while a
 field changes shows each of its bits before or after the change. pass reads 1

@@ -99,9 +99,10 @@ module tap (
   end
 
   // MBIST SYNCHRONIZERS
-  // The core changes one field of the status word at a time, so the fields that
-  // one jtag_tck edge samples belong to one word. pass is shown only with done,
-  // because the core settles it before done rises.
+  // The core changes one field of the status word at a time, so done and running
+  // are never sampled mid-change with another field, while fail bits that change
+  // on one edge can be sampled apart. pass is shown only with done, because the
+  // core settles it before done rises.
   logic        start_ack_sync;
   logic [13:0] status_sync;
   logic [13:0] status_word;

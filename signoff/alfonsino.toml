@@ -105,7 +105,7 @@ reason = "the published pointer, its abort mark and epoch are held in byte_clk r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_mbist.u_status.running_q", "u_core.u_mbist.u_status.done_q", "u_core.u_mbist.u_status.pass_q", "u_core.u_mbist.u_status.fail_q"]
-reason = "the MBIST status word, each bit through a two-stage synchronizer into jtag_tck; the core changes one field at a time, four core_clk cycles apart (longer than the 10 ns crossing bound), and never changes pass or fail while done is set, so one jtag_tck edge samples a word the core held, and the TAP shows pass only with done"
+reason = "the MBIST status word, each bit through a two-stage synchronizer into jtag_tck; the core changes one field at a time, four core_clk cycles apart (longer than the 10 ns crossing bound), and never changes pass or fail while done is set, so done and running are never sampled mid-change with another field, while fail bits that change on one edge can be sampled apart, and the TAP shows pass only with done"
 
 [[crossing]]
 scheme = "qualified"
