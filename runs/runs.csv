@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038,2026-12-23,ab6823f,6_final (run 037's build advanced to ab6823f: ECO with sign-off's slow-corner capacitance; SIGNOFF OPEN with the top-layer tool row and the listed throughput miss of cycles_late; own checks pass but throughput),0.023,0.000,0.084,,0,3209570
 039,2026-12-23,197eeb0,6_final (clean build of 197eeb0 with make signoff: MBIST status crossing repaired; ECO buffers the extra rate-buffer pins of shared BIST nets and mends route markers; SIGNOFF FAIL on slack (byte_data[13] -0.450 ns func/bist slow; rst_n recovery -0.020 ns shift slow) and DRC density M2Fil.h; own checks pass but throughput),-0.450,-0.450,0.083,,2,3220912
 040,2026-12-24,c93ddfa,6_final (clean build of 7719a3f to routing advanced to c93ddfa: ECO takes the old hold padding off the falling-edge byte registers and repairs shift-mode recovery; region fill of short Metal2 and Metal3 windows; SIGNOFF OPEN with the top-layer tool row and the listed throughput miss; own checks pass but throughput),0.186,0.000,0.083,,0,3220758
+041,2026-12-24,be932fe,routing and crossings checks alone on run 040's layout (text changes of the MBIST status crossing; top-layer tool row tried again: same 60 bond-pad nets; crossings pass),,,,,,
